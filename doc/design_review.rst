@@ -1,0 +1,217 @@
+===========================
+Spadefish-SMX design review
+===========================
+
+The architecture and then the plan were reviewed against the requirements by working concrete
+cases through them. Each finding below comes with the case that fails. A serious finding gives a
+wrong result, a lost transfer or a deadlock. A minor one misses a target or a budget. The runs
+named are runs of the top-level testbench, the reference model's test and the flow.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 7 25 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stall that reaches the read stage on the freeze edge loses one chunk and repeats another.
+     - ``p_ready`` drops for one cycle inside a key tile after a read was issued. The SRAM reads
+       again on the freeze edge or drops its output, and the tiles see chunks 0, 1, 2, 3, 5, 5, 6.
+       The statistics reads fail the same way.
+     - serious
+     - A read is issued only when its data will be taken at the next edge. The read control uses
+       S_pre and the stages use S one edge later.
+     - ptoggle and stalls runs, P and statistics compared with the model
+   * - R2
+     - Handshake outputs stay asserted through a reset behind a closed clock gate.
+     - ``p_ready`` is low with ``p_valid`` high and ``rst_n`` is asserted for 16 cycles.
+       ``p_valid`` stays high, and the first beat after ``p_ready`` rises comes from the aborted key
+       tile. ``reg_ack`` does not see ``rst_n`` at all.
+     - serious
+     - Each handshake output is ANDed after its flop with its domain's synchronized reset, the
+       reset opens the clock gates of synchronously reset flops, and ``reg_ack`` also sees ``rst_n``
+       synchronized to ``reg_clk``.
+     - core_reset run (``rst_n`` in mid-traffic with ``p_ready`` low) and reg_reset run, each with
+       an access in the first cycle after the release
+   * - R3
+     - Scores outside +/-255 give P without a sum, or overflow the sum.
+     - A row of scores at -300 gives M = -255 and P = 2^-45, which the sum drops to a row sum of 0.
+       A score of 260 gives P = 32, and sixteen of them need 10 integer bits.
+     - serious
+     - Finite scores saturate to +/-255, negative infinity is a mask, and positive infinity, NaN
+       and a fully masked row have defined results.
+     - specials run and the model test
+   * - R4
+     - A stall made from ``p_ready`` alone deadlocks and freezes the last statistics.
+     - After an idle gap the output bank is empty and the receiver waits for ``p_valid`` before it
+       raises ``p_ready``. No beat can arrive. The same stall holds the merge of row 127 after the
+       last P beat.
+     - serious
+     - The bank's enable is ``p_ready | !p_valid``, the stall comes from the skid FIFO occupancy,
+       and the sum and statistics stages run on their valid bits.
+     - lazy run (``p_ready`` only after ``p_valid``, and held low after the last P beat of a query
+       block while every statistics word is expected)
+   * - R5
+     - Row boundaries do not reach the tile running sum or the max merge.
+     - Row 4 ends with a tile sum of 3.0 and row 5's first chunk has a shift of 0. The tile adds row
+       5 onto row 4. The merge for row 5's first chunk needs row 5's stored maximum, which nothing
+       brings to the max unit.
+     - serious
+     - The broadcast carries the half bit, the tile loads on half 0 and hands its sum out after
+       half 1, and the stored maximum and sum are read with the half-0 buffer read.
+     - rows run (equal maxima and shift 0 across rows and key tiles)
+   * - R6
+     - The kit's SRAM simulation models do not match the macros.
+     - The 256x128 model ORs a write into the old word, so the third key tile written to a set reads
+       as tile 0 OR tile 2. The register file model has single-port pins.
+     - minor
+     - The project has its own models with the LEF's pins, a plain overwrite and X on a read that
+       is not enabled.
+     - workload run, which writes each set at least three times
+   * - R7
+     - 6 or 7 lanes cannot meet 256 cycles per key tile.
+     - 16,384 scores at 48 per cycle take 341 cycles, and at 56 per cycle 293.
+     - minor
+     - ``LANES`` is fixed at 8. The specification gives the target of ``16,384 / (LANES x 8)``
+       cycles for other widths, and the gearbox they need is not built.
+     - workload run (``FIGURE tile_cycles`` and ``FIGURE lanes``)
+   * - R8
+     - The set swap has no spare cycle.
+     - If a key tile's first read comes one cycle later than the cycle after its last write is
+       captured, a key tile takes 257 cycles.
+     - minor
+     - The specification fixes the swap cycle of the reads and of the writes.
+     - workload run of at least eight back-to-back key tiles, which must report 256
+   * - R9
+     - ``p_ready`` misses timing when pinned at one end of the P bits.
+     - The P bits span about 438 um. From one end the enable tree needs more than the 356 ps left
+       after the 720 ps budget and misses by about 50 ps at LVT.
+     - minor
+     - ``p_ready`` is pinned at the middle of the P bits with the output bank's control flops.
+     - flow run, placed timing of the ``p_ready`` paths at the slow corner
+   * - R10
+     - The IR split gave the slack to the tile, while the top carries the SRAMs.
+     - The tile's own drop is about 0.1 to 0.2%. The top feeds 84 mW of SRAMs, about 2.9 W/mm2
+       over the SRAM bands, which needs about 2.4% or more.
+     - minor
+     - 2.7% for the top and 0.3% for the tile, denser M8 and M9 straps over the SRAM block, and a
+       bump model in the specification.
+     - flow run, static IR at both levels
+   * - R11
+     - The top exceeds its estimate of 14,000 cells.
+     - Port registers (about 2,080 flops), the skid FIFO (at least 2,080 flops), port buffers
+       (about 2,230) and SRAM hold buffers pass 14,000 before the max unit and the merge.
+     - minor
+     - The specification carries about 22,000 cells.
+     - flow run, cell counts at the first synthesis and after placement
+
+Plan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 7 25 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Gating an SRAM's clock to hold a stalled read loses writes.
+     - A statistics bank is read and written in one query block. A merge write that lands during a
+       stall is dropped, and the next key tile merges the row with stale data. The score buffer
+       macro is single-port, and the first writes of key tile k+2 go into the set whose last read of
+       key tile k has just been issued. A stall there drops beats that were already taken.
+     - serious
+     - The option is removed. Reads are issued with the stall one cycle earlier (S_pre), and a
+       set's writes start only after its last read has been issued.
+     - stalls and ptoggle runs, statistics and P compared with the model, and a testbench assertion
+       that every SRAM read's data is taken at the next edge
+   * - R13
+     - A tile's row sum can be exactly 16.0, above the stated bound of "below 16".
+     - A row of 128 zero scores gives P = 1.0 for all its scores and 16.0 (2^28) in each tile,
+       which wraps to 0 in 28 bits.
+     - serious
+     - The bound is at most 16.0 inclusive. The running sum and the tile's row-sum output have 29
+       bits (5 integer, 24 fraction).
+     - specials run (zero rows, row sum 128.0) and the model test
+   * - R14
+     - The statistics readout can be overwritten by the query block after next.
+     - Query blocks of one key tile each, with ``stat_ready`` held low. Block n+2 uses the bank of
+       block n, and its merges write rows of block n that have not been read out.
+     - serious
+     - The buffer read of a key tile with ``first`` waits until its bank has finished its readout.
+     - stalls run with ``stat_ready`` held low across query blocks of one key tile
+   * - R15
+     - NaN has no defined result.
+     - A NaN (``16'h7FC0``) decoded as a normal number has e = 255 and saturates to +255. It becomes
+       the row maximum, so a score of 0 in the same row gets P = 2^-255, which flushes to 0.
+     - serious
+     - A NaN is a masked lane (P = 0, out of the maximum) and sets ERROR.nan.
+     - specials run and the model test
+   * - R16
+     - The first key tile after a core reset can merge with stale statistics.
+     - ``rst_n`` is asserted in the middle of a query block and the source carries on with
+       ``score_first = 0``. The merge reads a bank that the reset does not clear, holding the
+       aborted block's rows, or X after power-up.
+     - serious
+     - The first key tile after a core reset is treated as first, with ``p_first = 1`` and bank
+       parity 0.
+     - core_reset run
+   * - R17
+     - The statistics macro has two clock pins that its kit model lacks.
+     - ``fakeregfile_128x64`` has ``rclk`` and ``wclk`` in its LEF and Liberty, but the kit's
+       simulation model has one clock. A wrapper written to the kit's model leaves one clock pin
+       open, so that port never clocks, while the RTL simulation still passes.
+     - minor
+     - The wrapper ties ``rclk`` and ``wclk`` to ``clk``, both pins are sinks of the register
+       tree, and the project's model has both clocks.
+     - workload and rows runs on the netlist, statistics compared with the model
+   * - R18
+     - The order between the P port and the statistics port was not stated.
+     - With ``p_ready`` low after the last P beat of a query block, the merges run on, so the 128
+       statistics words can be offered while the block's last P beats wait in the skid FIFO.
+     - minor
+     - The interface states that the two ports have no order between them.
+     - lazy run
+   * - R19
+     - After ``reg_rst_n`` alone, a stale completion can acknowledge an access that never took
+       place.
+     - ``reg_rst_n`` is pulsed for one ``reg_clk`` cycle just after a write completed on ``clk``.
+       The next write starts in the first ``reg_clk`` cycle after the release. The completion
+       synchronizer has no reset and still shows the old completion, so ``reg_ack`` rises and the
+       new write is never carried out.
+     - serious
+     - After its reset the ``reg_clk`` side passes no request to ``clk`` until it has seen the
+       completion low.
+     - reg_reset run, access in the first ``reg_clk`` cycle after the release, checked by reading
+       back
+   * - R20
+     - A core reset can leave a read acknowledged with data from before the reset.
+     - A read of KEY_TILES (value 5) is carried out on ``clk`` and ``rst_n`` is asserted before
+       ``reg_ack`` rises. If the reset only masks ``reg_ack``, its flop still holds the
+       acknowledge, and after the release ``reg_ack`` rises at once with 5 while the register
+       reads 0.
+     - minor
+     - The core reset on ``reg_clk`` clears the acknowledge state as well as masking ``reg_ack``,
+       so the held request is carried out after the release.
+     - core_reset run, register read pending across the reset, post-reset value expected
+   * - R21
+     - A key tile after a last key tile that lacks ``first`` collides with a running readout.
+     - Query blocks n and n+1 of one key tile each, ``stat_ready`` held low, then a key tile with
+       ``score_first = 0``. It uses the bank of block n without waiting, reads it for its merges and
+       writes rows that have not been read out.
+     - minor
+     - Open. The interface forbids the sequence. Proposed fix: the buffer read of every key tile
+       waits until its bank has finished its readout, which changes nothing for well-formed
+       traffic.
+     - no run yet

@@ -1,0 +1,659 @@
+===========================
+Spadefish-SMX specification
+===========================
+
+Spadefish-SMX is the online-softmax exponential unit of the GPU shader core. One instance sits in
+each of the chip's 144 shader cores, beside the tensor unit, and turns the tensor unit's attention
+scores into probabilities. The scores arrive already scaled to base 2, so the block computes
+``P = 2^(x - M)``, where M is the running maximum of the row. It also keeps, for every row, the
+maximum and the sum of P that the epilogue unit needs to normalize the result. The block is built
+in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts.
+
+Data flow
+=========
+
+The tensor unit works through a query block of 128 rows one key tile at a time. A key tile holds
+128 x 128 scores and arrives as 256 beats on the score port. Each beat carries one chunk of 64
+BF16 scores, namely one column half of one row, with the row index and the half bit. A query block
+is a run of key tiles from one marked first to one marked last.
+
+Each beat is written into eight score buffers at address ``{row, half}``. Buffer b takes scores
+8b to 8b+7 of the beat. Every buffer holds two SRAM sets, so one key tile can be written while the
+one before it is read. The read side walks the addresses 0 to 255 in order, so the two chunks of
+a row reach the tiles back to back, half 0 first.
+
+Buffer b feeds tile b. A tile holds eight exponential lanes. It first finds the ceiling of the
+largest of its eight scores and sends it to the max unit in the top. The max unit merges the eight
+tile maxima with the running maximum of the row and broadcasts the new maximum M, the shift
+(``M_new - M_prev``) and the half bit back to every tile. Meanwhile the scores wait in a delay line
+in the tile. Each lane then subtracts M, sends the integer part of the difference to the BF16
+exponent and passes the fraction through a quadratic from a 16-entry coefficient table. The eight
+P slices go back to the west strip, where a skid FIFO and an output register bank drive the P
+port with the row, half and shift, so the tensor unit can rescale its accumulator.
+
+Each P also enters the tile's sum tree in fixed point. A running sum per tile is loaded with the
+half-0 chunk sum and, for half 1, shifted right by the shift and added. After half 1 the tile hands
+its row sum to the top, which adds the eight tile sums and merges the result with the stored
+maximum and FP32 sum of the row. The row statistics live in two register files, one per query
+block parity. After the last key tile of a query block the bank is read out on the statistics port,
+one 64-bit word per row.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Level
+     - Job
+   * - score input
+     - top, west strip
+     - registers the beat at the pins, checks for a repeated (row, half) and writes the eight buffers
+   * - score buffers
+     - top
+     - eight buffers of two ``fakeram_256x128`` (sets 0 and 1), read in address order
+   * - read control
+     - top
+     - issues the buffer and statistics reads, one per cycle, and runs the set swap
+   * - max unit
+     - top, central channel
+     - merges the tile maxima with the running maximum, computes the shift, broadcasts both
+   * - tile
+     - ``smx_tile`` x 8
+     - chunk maximum, score delay line, eight exponential lanes, sum tree, running sum
+   * - row statistics
+     - top, mid-height
+     - two ``fakeregfile_128x64`` banks, FP32 merge, readout on the statistics port
+   * - P output
+     - top, west strip
+     - skid FIFO, stall generation and the output register bank
+   * - register port
+     - top, north
+     - request/acknowledge port on ``reg_clk`` and the register file on ``clk``
+
+The ports, their timing and the register map are given in the Interface document.
+
+Number formats and arithmetic
+=============================
+
+The arithmetic is defined bit for bit. The reference model and the RTL must agree on all bits of
+each P and each statistics word. The exponent method follows the poster "SoftEx: a Low Power and
+Flexible Softmax Accelerator with Fast Approximate Exponentiation" (sections "Schraudolph's method"
+and "Our exp approximation"). The integer part goes straight into the exponent field and only the
+fraction goes through a low-bitwidth polynomial. We use a 16-segment quadratic table instead of the
+poster's two segments.
+
+Score decode
+------------
+
+A score is BF16 ``{s, e[7:0], m[6:0]}``. Scores are decoded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Score
+     - Treatment
+   * - e = 255, m = 0, s = 1 (negative infinity)
+     - masked lane: P = 0, not counted in the maximum
+   * - e = 255, m != 0 (NaN)
+     - masked lane as above, and ERROR.nan is set
+   * - e = 255, m = 0, s = 0 (positive infinity)
+     - treated as +255 (the saturated value), and ERROR.inf is set
+   * - e = 0 (zero or subnormal)
+     - 0, for both signs
+   * - otherwise
+     - normal, converted to fixed point below
+
+A normal score is converted to fixed point with 12 fraction bits, truncated toward zero and
+saturated at 255::
+
+    sig = {1, m}                                  8 bits
+    if e >= 135:  mag_fix = 255 * 4096
+    elif e >= 122: mag_fix = min(sig << (e - 122), 255 * 4096)
+    else:          mag_fix = sig >> (122 - e)
+    x_fix = s ? -mag_fix : mag_fix                21 bits signed, -1044480 .. 1044480
+
+The clamp in the middle line does not change any value. At e = 134 the largest significand (255) gives
+255 x 4096 exactly, and larger values only occur from e = 135 up.
+Saturation keeps finite scores inside +/-255. Without it, a row of scores at -300 would give
+P = 2^-45 for each score, which the fixed-point sum drops to a row sum of zero, and a score of 260
+would give P = 32.
+
+Chunk maximum
+-------------
+
+Each tile finds the ceiling of the largest unmasked score among its eight lanes::
+
+    c = (max x_fix + 4095) >>> 12                 9 bits signed, -255 .. 255
+
+When all eight lanes are masked, c = -256, which means "none".
+
+Max merge and shift
+-------------------
+
+The max unit keeps M as a 9-bit signed integer, where -256 means that no unmasked score has been
+seen. For each chunk it takes the previous maximum of the row::
+
+    half 0:  M_prev = first key tile ? -256 : stored maximum of the row
+    half 1:  M_prev = M of this row's half-0 chunk (the loop register)
+
+    M_new = max(M_prev, c_tile0, ..., c_tile7)
+    shift = M_new - M_prev                        9 bits unsigned, 0 .. 511
+
+Half 1 depends on half 0 of the cycle before, so this merge is a one-cycle loop on 9 bits.
+
+Exponential lane
+----------------
+
+Each lane works on the difference to the broadcast maximum, which is not positive::
+
+    d_fix = x_fix - (M << 12)                     22 bits signed, <= 0
+    i = d_fix >>> 12                              floor, -510 .. 0
+    f = d_fix[11:0],  k = f[11:8],  t = f[7:0]
+
+The top four fraction bits select a row of the coefficient table. c0 is unsigned with 13 bits
+(1.12), c1 has 8 bits and c2 has 4 bits.
+
+.. list-table:: Coefficient table
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - k
+     - c0
+     - c1
+     - c2
+   * - 0
+     - 4096
+     - 89
+     - 8
+   * - 1
+     - 4277
+     - 93
+     - 8
+   * - 2
+     - 4467
+     - 97
+     - 9
+   * - 3
+     - 4664
+     - 101
+     - 9
+   * - 4
+     - 4871
+     - 105
+     - 9
+   * - 5
+     - 5087
+     - 110
+     - 10
+   * - 6
+     - 5312
+     - 115
+     - 10
+   * - 7
+     - 5547
+     - 120
+     - 11
+   * - 8
+     - 5793
+     - 125
+     - 11
+   * - 9
+     - 6049
+     - 131
+     - 12
+   * - 10
+     - 6317
+     - 137
+     - 12
+   * - 11
+     - 6597
+     - 143
+     - 13
+   * - 12
+     - 6889
+     - 149
+     - 13
+   * - 13
+     - 7194
+     - 156
+     - 14
+   * - 14
+     - 7512
+     - 163
+     - 14
+   * - 15
+     - 7845
+     - 170
+     - 15
+
+The table is a least-squares fit of ``2^(k/16 + u/16)`` with ``u = t/256`` over the 256 points of
+each segment, rounded to the widths above. The lane evaluates::
+
+    y = c0 + ((c1 * t) >> 7) + ((c2 * t * t) >> 17)          13 bits, 12 fraction bits, [1, 2)
+
+and rounds y to 7 fraction bits, to nearest even::
+
+    q = y >> 5
+    q = q + (y[4] & (|y[3:0] | q[0]))
+    if q == 256: q = 128, carry = 1   else carry = 0
+    E = 127 + i + carry
+    P = (E < 1) ? 16'h0000 : {1'b0, E[7:0], q[6:0]}
+
+Results below the smallest normal are flushed to zero, and a masked lane gives ``16'h0000``.
+Because ``d_fix <= 0``, E is at most 127 and P never exceeds 1.0. The largest score of a row gives
+``d > -1``, so its P is at least 0.5.
+
+Over the 4,096 values of f, the lane has a maximum relative error of 0.412% and a mean of 0.142%,
+and 3,983 of the 4,096 results are the correctly rounded BF16. **PLACEHOLDER: the error bound over
+every BF16 input, as measured by the reference model, replaces these figures.**
+
+Sums
+----
+
+Sums are unsigned fixed point with 24 fraction bits. A lane's P is turned into a sum value::
+
+    P = 0:   v = 0
+    else:    v = {1, q[6:0]}                      8 bits
+             v = (E >= 110) ? v << (E - 110) : v >> (110 - E)     truncated
+
+v is at most 2^24 (P = 1.0) and has 25 bits. The tile adds its eight lane values into a chunk sum T
+of 28 bits (at most 2^27). The running sum S of the tile is a one-cycle loop::
+
+    half 0:  S = T0
+    half 1:  S = (S >> shift1) + T1               shift1 of 29 or more gives 0 for S >> shift1
+
+where shift1 is the shift broadcast with half 1. S has 29 bits (5 integer, 24 fraction) and is at
+most 2^28, which is 16.0 inclusive. The bound is reached. A row of 128 zero scores gives M = 0,
+P = 1.0 for all sixteen scores of each tile, and a tile row sum of exactly 16.0. The tile's row-sum
+output is S after half 1, with the same 29 bits. The top adds the eight tile sums into
+``T_row`` (32 bits, at most 2^31, which is 128.0).
+
+Row statistics merge
+--------------------
+
+The top merges ``T_row`` with the stored statistics of the row in FP32. Only positive values occur::
+
+    old   = first key tile ? (M_old = -256, sum_old = 0) : stored {M_old, sum_old}
+    s_tot = M_new - M_old                          0 .. 511
+    a     = sum_old * 2^-s_tot                     exact, then 0 if a < 2^-126
+    sum_new = round_to_nearest_even_fp32(a + T_row * 2^-24)
+
+The sum is rounded once, from the exact value. A result below 2^-126 would be flushed to zero. It
+cannot occur for nonzero inputs, and the rule is kept only to make the merge complete. The stored
+word is ``{23'b0, M_new[8:0], sum_new[31:0]}``, where M_new is the row maximum after half 1. The
+softmax denominator of the row is ``sum * 2^M``.
+
+Special values
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Result
+   * - NaN score
+     - P = 0, not in the maximum, ERROR.nan
+   * - negative infinity
+     - P = 0, not in the maximum
+   * - positive infinity
+     - acts as +255 (P = 1.0 if it is the row maximum), ERROR.inf
+   * - finite score beyond +/-255
+     - saturated to +/-255
+   * - zero or subnormal, either sign
+     - acts as 0
+   * - fully masked chunk
+     - c = -256, so the chunk leaves M and the sum unchanged (shift 0)
+   * - fully masked row in a query block
+     - M stays -256, all P are 0, the sum is 0, and the word is ``{23'b0, 9'h100, 32'h0}``
+
+Pipeline
+========
+
+Edge k is the clock edge at the end of cycle k. A read issued at edge 0 has its P on the pins
+after edge 12. The requirement is at most 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Edge
+     - Place
+     - Action
+   * - 0
+     - top, read control
+     - the SRAM samples the buffer address and enable (the read is issued only if ``stall_next`` is 0)
+   * - 1
+     - tile input
+     - SRAM data, through the set multiplexer in the channel, registered at the tile input with ``in_valid``
+   * - 2
+     - tile
+     - saturate and convert
+   * - 3
+     - tile
+     - chunk maximum registered at the tile output (``max_out``)
+   * - 4
+     - top, max unit
+     - eight chunk maxima, row data and the stored maximum registered at the max unit input
+   * - 5
+     - top, max unit
+     - merge, M and shift registered (loop register and broadcast register)
+   * - 6
+     - tile input
+     - broadcast ``{valid, M, shift, half}`` registered at the tile inputs
+   * - 7 to 10
+     - tile
+     - subtract and split, table and quadratic, round to BF16, with the P slice registered at edge 10 (``p_data_out``)
+   * - 11
+     - top, west strip
+     - P slices and row data written into the skid FIFO
+   * - 12
+     - top, west strip
+     - the output register bank drives the pins
+
+Scores wait in the tile delay line from edge 1 to edge 6. The tile may keep them as ``x_fix`` with
+a mask bit or as raw BF16.
+
+The sum path has no back-pressure. Lane values enter the sum tree when a valid P leaves the edge-10
+register. The sum tree is registered one edge later and the running-sum loop register one edge
+after that. The tile's row sum is registered with a one-cycle valid pulse after half 1. The top
+adds the eight tile sums, merges them with the stored statistics in a pipeline without
+back-pressure and writes the statistics bank.
+
+The row's stored maximum and sum are read from the statistics bank with the row's half-0 buffer
+read at edge 0. The data arrives at edge 1 and the stored maximum is registered at edge 3, so the
+max unit has it at edge 4.
+
+Flow control
+============
+
+``p_ready`` arrives 720 ps into the 1111 ps cycle, which leaves about 356 ps after the 35 ps
+uncertainty. It therefore reaches only the clock-gate enables of the output register bank (enable
+``p_ready | !p_valid``) and the read pointer of the skid FIFO. Because the bank loads whenever it
+is empty, a receiver may wait for ``p_valid`` before it raises ``p_ready``. ``p_ready`` is pinned at
+the middle of the P bits next to the bank's control flops.
+
+Every valid beat enters the skid FIFO, which is built from flops and has no bypass. Its occupancy
+sets a registered stall, ``stall_next`` (S_pre). The frozen stages use S, which is S_pre delayed
+by one edge. Each tile registers S_pre into its own S, so all copies are equal and all frozen
+stages freeze on the same edge. The stages from edge 1 to edge 10 advance with enable ``!S``,
+gated also by their valid bit to save power.
+
+The buffer and statistics reads are issued only when S_pre is 0. A read issued in cycle 0 is then
+taken by the tile input at edge 1, because S in cycle 1 is S_pre of cycle 0.
+
+The row-sum and statistics stages run on their valid bits alone. A stall made from ``p_ready``
+directly would deadlock after an idle gap (the bank is empty and the receiver waits for
+``p_valid``), and it would freeze the last row's statistics merge after the last P beat of a
+query block.
+
+Skid FIFO depth
+---------------
+
+**PLACEHOLDER: the depth in beats, the occupancy at which S_pre is set, and the edge count below,
+taken from the RTL.**
+
+The depth is derived as follows. When the output bank stops taking beats, the FIFO must still take
+every beat that is past the point where the stall can hold it:
+
+1. Count the edges from the first edge at which the bank keeps its beat to the first edge at which
+   the frozen stages hold. The occupancy is seen by S_pre at one edge and by S at the next, and a
+   beat can enter the FIFO at each edge up to the freeze.
+2. Reads need no extra room, since a read is issued only while S_pre is 0 and its data is taken at
+   the next edge, after which it moves with the frozen stages.
+3. The depth is the occupancy at which S_pre is set plus the beats counted in step 1.
+4. The threshold must lie above the steady-state occupancy with ``p_ready`` held high (a beat is
+   written at edge 11 and taken at edge 12), so that an always-ready receiver never causes a stall.
+
+Each entry holds a P beat and its row data: 1,024 data bits, 7 row bits, half, first and 9 shift
+bits, 1,043 bits in all.
+
+SRAM reads
+==========
+
+The SRAMs do not hold their read data across a further clock edge. A buffer or statistics read is
+therefore issued only in a cycle whose data will be taken at the next edge, which is why the read
+control uses S_pre and not S. The statistics readout follows the same rule and reads a row only
+when its output register will take the word.
+
+Gating an SRAM's clock with the read stage's enable was considered as a way to hold a stalled read
+and was rejected, because it also loses writes. A statistics bank is read and written within one
+query block. With ``p_ready`` low for ten cycles just after row r's half-1 P has left the tiles,
+the merge of row r, which has no back-pressure, writes the bank during the stall, and a gated clock
+drops that write. The next key tile then merges row r with stale statistics. The score buffer's
+macro is single-port, so at a set swap the first writes of key tile k+2 go into the set whose last
+read of key tile k has just been issued. A stall at that point would gate away the writes of beats
+that the source has already been told were accepted.
+
+Key tile order and set swap
+===========================
+
+Key tile k is written to set ``k % 2``. Its reads start in the cycle after its last write is
+captured in the SRAM. The writes of key tile k+2 start in the cycle after the last read of set
+``k % 2`` is issued. With an always-valid source and always-ready receivers, a key tile then takes
+exactly 256 cycles, the target. There is no spare cycle at the swap, and one cycle lost at each
+swap would give 257 cycles per key tile. The sustained workload run of the testbench prints
+``FIGURE tile_cycles N`` and ``FIGURE lanes N``.
+
+Only eight lanes per tile meet 256 cycles, one 128-bit buffer word of eight scores per tile and
+cycle. ``LANES`` in ``smx_pkg`` is fixed at 8. With 6 or 7 lanes a tile would need a gearbox at its
+input to take each buffer word over more than one cycle, and the target would become
+``16,384 / (LANES x 8)`` cycles per key tile (about 341 and 293). That gearbox is not built.
+
+``CONTROL.pause`` stops a new key tile from starting its buffer read. A key tile whose read has
+started completes. The writes go on until both sets are full.
+
+Statistics banks
+================
+
+The two banks alternate by query block. The bank parity starts at 0 and toggles after each key
+tile with ``last`` set. A row's stored ``{M, sum}`` is read with its half-0 buffer read and
+written once per key tile by the merge.
+
+After the merge of row 127 of a last key tile has been written, the bank is read out on the
+statistics port, rows 0 to 127 in order. The next query block works in the other bank meanwhile.
+The buffer read of a key tile with ``first`` set does not start until the bank that it will use
+has finished its readout, so the query block after next cannot overwrite rows that have not been
+read out.
+
+The first key tile after a core reset is treated as a first key tile, whatever ``score_first``
+says, and its P beats carry ``p_first = 1``. The banks are not cleared by reset, so this keeps
+their contents out of the merge.
+
+Resets
+======
+
+Each clock domain has its own reset synchronizer (``smx_reset_sync``). It asserts asynchronously,
+releases after two edges of its clock and passes the pin through while ``scan_mode`` is 1. The
+core reset reaches the tiles through registered copies, as the tiles' synchronous ``rst_n``. Flops
+behind a synchronizer have a synchronous reset or none. A flop with a synchronous reset has its
+clock gate opened by the reset (enable or reset), so a frozen stage cannot keep a beat through a
+reset. Each handshake output (``score_ready``, ``p_valid``, ``stat_valid``, ``reg_ack``) is ANDed
+after its output flop with its domain's synchronized reset, which is asserted asynchronously.
+
+``rst_n`` alone clears the core. Both sets become empty and a partly written key tile is dropped.
+The pipeline and skid FIFO are emptied, the bank parity returns to 0, a readout in progress is abandoned,
+and the registers return to their reset values. The SRAM contents are left as they are. A register
+access that is pending or that arrives during the reset waits and is served after the release.
+``reg_ack`` also sees the core reset, synchronized to ``reg_clk``.
+
+``reg_rst_n`` alone clears the register port on ``reg_clk`` and holds ``reg_ack`` low. The core
+goes on, and the registers, which are on ``clk``, keep their values. An access in flight may or
+may not take effect. The next access after the release is served normally, including one that
+starts in the first ``reg_clk`` cycle after the release.
+
+Two details of the register port make these outcomes hold. After its own reset the ``reg_clk``
+side passes no request to ``clk`` until it has seen the completion of the previous access low, so
+the ``clk`` side always sees the request low between two accesses. The core reset on ``reg_clk``
+clears the acknowledge state as well as masking ``reg_ack``, so a request held through a core
+reset is carried out after the release and not answered with data from before it.
+
+The port behaviour in each case is listed in the Interface document, section "Resets".
+
+Floorplan
+=========
+
+The sizes below are first estimates. The first synthesis replaces them with its own cell counts
+and areas.
+
+A tile holds about 26,000 cells of about 0.13 um2 each, or 3,380 um2 of cells. At the starting
+utilization of 58% that is 5,830 um2 of tile. The top is a 2:1 rectangle with its long edge on the
+west, facing the tensor unit. From west to east it holds:
+
+* a west strip for the port registers, the score input bank, the skid FIFO and the output bank
+* the SRAM block in four bands of four ``fakeram_256x128``, one band per tile row
+* the tile array of two columns and four rows, with the max unit in the channel between the columns
+
+Band r holds the buffers of tiles r and r+4. Each buffer's two SRAMs face each other across an 8 um
+channel that holds their set multiplexer, with the pins (all on one edge, M4) toward the channel.
+The west column holds tiles 0 to 3 and the east column tiles 4 to 7. The east column's traffic
+crosses the west tiles on M6 and M7, which the tiles leave free.
+
+The die height is set by four tile rows and three channels, the width by the west strip, the SRAM
+block and two tile columns, and the 2:1 ratio links the two. With the tile area fixed, a tile of
+about 55 x 106 um closes the loop.
+
+.. list-table:: Width, west to east
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - um
+   * - west strip
+     - 18
+   * - SRAM block, 4 x 16.72 plus two 8 um channels
+     - 83
+   * - channel between the SRAM block and the west tiles
+     - 7
+   * - two tile columns, 2 x 55
+     - 110
+   * - channel between the tile columns
+     - 12
+   * - east margin
+     - 2
+   * - die width
+     - 232
+
+.. list-table:: Height, south to north
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - um
+   * - four tile rows, 4 x 106
+     - 424
+   * - three channels between tile rows, 3 x 12
+     - 36
+   * - south and north margins, 2 x 2
+     - 4
+   * - die height
+     - 464
+
+The die is about 232 x 464 um, or 108,000 um2. The channels between tiles are 12 um, the most the
+floorplan allows. The SRAMs are 84 um tall in a band pitch of 118 um. The SRAMs of bands 1 and 2
+are moved about 11 um away from the middle, which opens a gap of about 56 um at mid-height for the
+two ``fakeregfile_128x64`` (8.36 x 33.6 um) and the statistics logic, next to the statistics pins.
+The max unit sits in the central channel at mid-height, so the maxima and the broadcast travel at
+most about half the die height.
+
+The west edge carries 2,153 signal pins (score 1,036, P 1,044, statistics 73). Over 464 um that
+is about 0.215 um per pin, or 4.5 tracks of M4 at its 48 nm pitch. The pins alternate between M4
+and M6. Each band's score and P bits are pinned at that band's height, so band r's 512 data pins
+share its 118 um, about 0.23 um per pin. The register port and scan pins are on the north edge.
+
+Tiles route on M1 to M5 and have their power pins on M5. The top routes M1 to M7 and carries power
+on M8 and M9, joined to the tiles' M5 through M6 and M7 straps.
+
+Clocking
+========
+
+``clk`` enters on the north edge above the central channel and runs down the channel as a spine.
+Branches in the channels between tile rows feed the tiles, the SRAM bands and the west strip. Each
+tile has its own clock tree behind its clock pin, and the top balances to the tile's insertion
+delay. The SRAM clock pins are sinks of the same tree as the registers around them, so the read
+control at edge 0 and the tile input at edge 1 see the macro clock like any other register. Both
+clock pins of a ``fakeregfile_128x64`` (``rclk`` and ``wclk``) are on ``clk``. The port registers
+on the west strip are balanced to within a few tens of picoseconds of their mean arrival, which is
+the reference for the port budgets.
+
+``reg_clk`` is a small tree at the north end for the register port. It meets ``clk`` only through
+two-flop synchronizers (``smx_sync``).
+
+Every pipeline register is clock-gated by its stage enable through ``smx_clock_gate`` (ICGx1, test
+enable on ``scan_en``). The clock uncertainty is 35 ps for setup and 8 ps for hold. Setup is checked
+at SS with 5% OCV, and hold at SS and FF. Both SRAM types have typical views only, so their timing
+gets a 10% derate and figures that rest on them are estimates. The SRAM inputs need about
+50 ps of hold buffering at every corner.
+
+Port budgets between top and tile
+=================================
+
+Each tile port is registered at the tile boundary, so each crossing is a path from a register in
+one level to a register in the other. The tile is timed with the input and output delays below,
+counted from the mean clock arrival. The top gets the rest of the 1111 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Tile ports
+     - Delay outside the tile
+     - Reason
+   * - ``in_data``, ``in_valid``
+     - 650 ps (input)
+     - SRAM clock to data, set multiplexer and channel wire in the top
+   * - all other inputs and outputs
+     - 600 ps
+     - wire across the array and into the max unit or the west strip
+
+**PLACEHOLDER: these delays are first values. The flow confirms or replaces them after the first
+placement of both levels.** Timing is also checked flat across both levels.
+
+Power and IR drop
+=================
+
+The static IR limit is 3% per rail. The drops of the two levels add, so the limit is shared as
+2.7% for the top (bumps to the tile pins) and 0.3% for the tile (its M5 pins to its cells). The top
+gets the larger share because it carries the SRAMs. For IR analysis each ``fakeram_256x128``
+takes 5 mW and each ``fakeregfile_128x64`` 2 mW, which gives 84 mW of an estimated block total near 170 mW.
+The 80 mW of the buffers falls on four bands of 83 x 84 um, about 2.9 W/mm2, so the M8 and M9
+straps are denser over the SRAM block. The tile's own drop is estimated at 0.1 to 0.2%.
+
+Bump model
+----------
+
+**PLACEHOLDER: the bump model and its derivation (bump pitch, pad size, the number and positions
+of the VDD and VSS feed points on M9, and the resistance from each bump to the grid).**
+
+Threshold voltage plan
+======================
+
+Timing is closed first with LVT as the base flavour and SLVT only where repair needs it. Leakage is
+then recovered on the routed database by an ECO that swaps flavours by slack. The mix at each level
+must end with SLVT at most 32% and RVT at least 30% of the cells. The swaps leave alone the two
+one-cycle loops (the max merge and the tile running sum), the max broadcast and the ``p_ready``
+path, so recovery cannot reopen them.
+
+Cell estimates
+==============
+
+The tile estimate stays at 26,000 cells. The top was first estimated at 14,000 cells of its own,
+but its port logic alone passes that. It has about 2,080 port register flops, a skid FIFO of
+1,043 flops per entry (at least two entries), about 2,230 port buffers and the hold buffers at the SRAM inputs, before the max unit,
+the statistics merge and the register file. We carry about 22,000 cells for the top. The first
+synthesis and the placement give the real counts.
+
+Scan
+====
+
+Full scan runs in the ``shift`` mode with both clocks at 100 MHz. The chains follow the clock
+domains. Chains 0 to 7 are ``clk`` chains, and chain i runs through a segment of top flops and then
+through the chain of ``u_tile`` i. Chain 8 holds the ``reg_clk`` flops. ``scan_in`` and
+``scan_out`` are therefore 9 bits wide. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread, and the chains are swapped and stitched by location after synthesis.
+
+ASAP7 scan flops have no asynchronous reset, which is why the flops behind the synchronizers have
+a synchronous reset or none. The synchronizer flops themselves keep their asynchronous reset, stay
+out of the chains, and are bypassed by ``scan_mode``. Clock gates open on ``scan_en`` during
+shift.
