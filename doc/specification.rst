@@ -245,8 +245,12 @@ Because ``d_fix <= 0``, E is at most 127 and P never exceeds 1.0. The largest sc
 ``d > -1``, so its P is at least 0.5.
 
 Over the 4,096 values of f, the lane has a maximum relative error of 0.412% and a mean of 0.142%,
-and 3,983 of the 4,096 results are the correctly rounded BF16. **PLACEHOLDER: the error bound over
-every BF16 input, as measured by the reference model, replaces these figures.**
+and 3,983 of the 4,096 results are the correctly rounded BF16. The reference model's test sweeps
+every finite BF16 score with M set to its ceiling and to its ceiling plus one. Against
+``2^(x_fix/4096 - M)`` the largest relative error is 0.412%, and against the true score
+``2^(x - M)`` it is 0.420%, the extra part coming from the truncation of x to 12 fraction bits
+(worst case 0x3CE9 with M = 1). The bound is therefore stated as 0.42% against the fixed-point
+score and 0.43% against the true score, and the model test holds both.
 
 Sums
 ----
@@ -391,10 +395,8 @@ query block.
 Skid FIFO depth
 ---------------
 
-**PLACEHOLDER: the depth in beats, the occupancy at which S_pre is set, and the edge count below,
-taken from the RTL.**
-
-The depth is derived as follows. When the output bank stops taking beats, the FIFO must still take
+The FIFO holds four beats. S_pre is set when the occupancy plus the beat written in the same cycle
+reaches three. The derivation follows. When the output bank stops taking beats, the FIFO must still take
 every beat that is past the point where the stall can hold it:
 
 1. Count the edges from the first edge at which the bank keeps its beat to the first edge at which
@@ -406,8 +408,15 @@ every beat that is past the point where the stall can hold it:
 4. The threshold must lie above the steady-state occupancy with ``p_ready`` held high (a beat is
    written at edge 11 and taken at edge 12), so that an always-ready receiver never causes a stall.
 
+With ``p_ready`` high, one beat sits in the FIFO and the occupancy plus the write is two, so a
+threshold of three never fires in steady flow. Now let ``p_ready`` fall in cycle c with ``p_valid``
+high. The bank keeps its beat at edge c, the pointers show it after edge c, S_pre rises at edge
+c+1 and S at edge c+2, and the frozen stages hold from edge c+3. Beats still enter at edges c, c+1
+and c+2, so one resident beat plus three gives four entries. The RTL checks with an assertion that
+the FIFO never overflows, and the random stall runs reach an occupancy of four.
+
 Each entry holds a P beat and its row data: 1,024 data bits, 7 row bits, half, first and 9 shift
-bits, 1,043 bits in all.
+bits, 1,042 bits in all. Occupancy comes from the pointers, so an entry has no valid bit.
 
 SRAM reads
 ==========
@@ -488,6 +497,14 @@ side passes no request to ``clk`` until it has seen the completion of the previo
 the ``clk`` side always sees the request low between two accesses. The core reset on ``reg_clk``
 clears the acknowledge state as well as masking ``reg_ack``, so a request held through a core
 reset is carried out after the release and not answered with data from before it.
+
+After either reset the ``reg_clk`` side waits for four low samples in a row of the synchronized
+completion before it sends a request. The ``clk`` side may still hold the completion of an aborted
+access, or have it in the synchronizer, and four ``reg_clk`` cycles cover that as long as ``clk``
+is at least as fast as ``reg_clk``. That holds in both modes (900 against 250 MHz in ``func``,
+100 MHz on both in ``shift``). A register write aborted by ``reg_rst_n`` can land once or not at all,
+and a request held through a very short ``rst_n`` pulse can be carried out twice. Every register
+write has the same effect when repeated, so the outcome is the same.
 
 The port behaviour in each case is listed in the Interface document, section "Resets".
 
@@ -638,11 +655,38 @@ path, so recovery cannot reopen them.
 Cell estimates
 ==============
 
-The tile estimate stays at 26,000 cells. The top was first estimated at 14,000 cells of its own,
-but its port logic alone passes that. It has about 2,080 port register flops, a skid FIFO of
-1,043 flops per entry (at least two entries), about 2,230 port buffers and the hold buffers at the SRAM inputs, before the max unit,
-the statistics merge and the register file. We carry about 22,000 cells for the top. The first
-synthesis and the placement give the real counts.
+The customer's estimates were 26,000 cells for a tile and 14,000 for the top's own logic. The top's
+port logic alone passes 14,000. It has about 2,080 port register flops, a skid FIFO of four entries
+of 1,042 flops, an output bank of 1,043 flops, about 2,230 port buffers and the hold buffers at the
+SRAM inputs, before the max unit, the statistics merge and the register file. The plan therefore
+carried about 22,000 cells for the top.
+
+The first synthesis of each level replaces these estimates (cells after synthesis, before scan and
+placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells
+     - Flops
+     - Clock gates
+     - Estimate
+   * - ``smx_tile`` (LANES = 8)
+     - 17,892
+     - 2,047
+     - 91
+     - 26,000
+   * - ``spadefish_smx`` (own logic)
+     - 26,940
+     - 8,413
+     - 110
+     - 14,000 (22,000 corrected)
+
+LANES may be 6, 7 or 8. Fewer lanes make a smaller tile, and the tile is already below its
+estimate at eight lanes, so eight lanes come nearest the 26,000 cells. Eight is also the only
+value that meets 256 cycles per key tile, so LANES is 8.
 
 Scan
 ====
