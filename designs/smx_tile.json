@@ -47,8 +47,7 @@
   "flow": {
     "config": "flow/smx_tile/config.mk",
     "sdc": [
-      "flow/smx_tile/func.sdc",
-      "flow/smx_tile/shift.sdc"
+      "flow/smx_tile/func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/spadefish_smx/config.mk",
     "sdc": [
-      "flow/spadefish_smx/func.sdc",
-      "flow/spadefish_smx/shift.sdc"
+      "flow/spadefish_smx/func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,15 @@
+# Running the flow for one level, shared by the levels' make includes
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# Fixed thread count, so that runs repeat exactly
+ORFS_CORES = 4
+
+# Cells kept out of synthesis and repair
+# The platform sets DONT_USE_CELLS after the design's config, so the list goes on
+# make's command line. DFFHQx4 has no scan twin, and RVT is only for the clock gates.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R
+
+# $(call orfs,CONFIG,WORK_HOME) runs the flow's make for a level
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
+  NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)'

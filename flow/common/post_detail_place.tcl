@@ -1,0 +1,2 @@
+# Repair buffers join the supplies
+global_connect

@@ -1,0 +1,88 @@
+# smx_tile: synthesis, floorplan and placement, the flow gates, and the views for the top.
+# Each stage target starts from the saved database of the stage before, and makes that
+# one first only if it is missing.
+
+TILE_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(TILE_PROJECT)/flow/common/orfs.mk
+
+TILE_CONFIG = $(TILE_PROJECT)/flow/smx_tile/config.mk
+TILE_WORK = $(TILE_PROJECT)/build/smx_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/smx_tile/base
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/smx_tile/base
+TILE_FLOW = $(call orfs,$(TILE_CONFIG),$(TILE_WORK))
+TILE_FUNC = $(TILE_PROJECT)/flow/smx_tile/func.sdc
+TILE_SHIFT = $(TILE_PROJECT)/flow/smx_tile/shift.sdc
+
+# $(call tile_gate,STAGE,CHECKS[,LEGAL]) runs the gates in both modes
+define tile_gate
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
+	  GATE_STAGE=$(1) GATE_SDC=$(TILE_FUNC) GATE_CHECKS='$(2)' GATE_LEGAL=$(or $(3),0)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
+	  GATE_STAGE=$(1) GATE_SDC=$(TILE_SHIFT) GATE_CHECKS=sdc
+endef
+
+define tile_synth
+	$(TILE_FLOW) do-yosys do-1_synth
+	$(call tile_gate,1_synth,sdc setup)
+	cat $(TILE_REPORTS)/synth_cells.txt
+endef
+
+define tile_floorplan
+	$(TILE_FLOW) do-floorplan
+	$(call tile_gate,2_floorplan,sdc setup placement supply)
+endef
+
+define tile_global_place
+	$(TILE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call tile_gate,3_3_place_gp,sdc setup chains placement supply)
+endef
+
+define tile_place
+	$(TILE_FLOW) do-place
+	$(call tile_gate,3_place,sdc setup chains placement supply,1)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
+endef
+
+# $(call tile_view,CORNER) writes one corner's model, and the LEF with the slow one
+define tile_view
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  VIEW_CORNER=$(1) VIEW_STAGE=3_place VIEW_DIR=$(TILE_WORK)/views
+endef
+
+define tile_views
+	$(call tile_view,slow)
+	$(call tile_view,typical)
+	$(call tile_view,fast)
+endef
+
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-views tile-clean
+
+tile: tile-place tile-views
+
+tile-synth:
+	$(tile_synth)
+
+tile-floorplan: | $(TILE_RESULTS)/1_synth.odb
+	$(tile_floorplan)
+
+tile-gpl: | $(TILE_RESULTS)/2_floorplan.odb
+	$(tile_global_place)
+
+tile-place: | $(TILE_RESULTS)/2_floorplan.odb
+	$(tile_place)
+
+tile-views: | $(TILE_RESULTS)/3_place.odb
+	$(tile_views)
+
+$(TILE_RESULTS)/1_synth.odb:
+	$(tile_synth)
+
+$(TILE_RESULTS)/2_floorplan.odb: | $(TILE_RESULTS)/1_synth.odb
+	$(tile_floorplan)
+
+$(TILE_RESULTS)/3_place.odb: | $(TILE_RESULTS)/2_floorplan.odb
+	$(tile_place)
+
+tile-clean:
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/views
