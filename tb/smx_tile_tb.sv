@@ -5,7 +5,7 @@ module smx_tile_tb;
 
   import smx_pkg::*;
 
-  localparam int MAX_CHUNKS = 4096;
+  localparam int MAX_CHUNKS = 8192;
   localparam int STAGES = 10;
   localparam int SUM_DEADLINE = 5;
   localparam int KEY_TILE_GAP = 24;
@@ -105,6 +105,7 @@ module smx_tile_tb;
   longint cycle = 0;
   int stall_percent = 0;
   int long_stall_percent = 0;
+  int gap_percent = 0;
   int stall_run = 0;
 
   // Shadow of the pipeline: chunk index per stage, -1 for a bubble
@@ -122,10 +123,14 @@ module smx_tile_tb;
   longint sum_deadline [$];
   bit sum_valid_before = 1'b0;
 
-  // Flags seen per key tile
+  // Flags seen per key tile, and the pulses due after this edge
   bit nan_window [MAX_CHUNKS / 256];
   bit inf_window [MAX_CHUNKS / 256];
   int window_tile = 0;
+  bit flags_known = 1'b0;
+  bit nan_due = 1'b0;
+  bit inf_due = 1'b0;
+  longint flag_pulses = 0;
   longint chunks_out = 0;
   longint sums_checked = 0;
   longint stall_cycles = 0;
@@ -258,6 +263,17 @@ module smx_tile_tb;
       if (nan_seen === 1'b1) nan_window[window_tile] = 1'b1;
       if (inf_seen === 1'b1) inf_window[window_tile] = 1'b1;
     end
+
+    // Each chunk that leaves stage 1 gives exactly one pulse of its flags, and a reset edge gives none
+    if (flags_known) begin
+      if (nan_seen !== nan_due || inf_seen !== inf_due) begin
+        fail($sformatf("nan_seen %b inf_seen %b, expected %b %b", nan_seen, inf_seen, nan_due, inf_due));
+      end
+      if (nan_seen === 1'b1 || inf_seen === 1'b1) flag_pulses++;
+    end
+    nan_due = !reset_edge && advancing && stage[1] >= 0 && chunk_nan(stage[1]);
+    inf_due = !reset_edge && advancing && stage[1] >= 0 && chunk_inf(stage[1]);
+    if (reset_edge) flags_known = 1'b1;
     sum_valid_before = sum_valid === 1'b1;
 
     // Shadow pipeline, frozen by the tile's registered stall
@@ -333,6 +349,23 @@ module smx_tile_tb;
     step(1'b0, 0, 1'b1);
   endtask
 
+  // Synchronous reset in mid key tile while the stages advance, with the next chunk in stage 1 at
+  // the first reset edge, so its flags must not leave the tile
+  task automatic reset_advancing();
+    step(1'b1, 0, 1'b1);
+    step(1'b0, 0, 1'b1);
+    step(1'b0, 0, 1'b0);
+    repeat (2) step(1'b0, 0, 1'b0);
+    step(1'b0, 0, 1'b1);
+  endtask
+
+  function automatic int flagged_chunk(input int from, input bit nan);
+    for (int i = from; i < chunk_count; i++) begin
+      if (nan ? chunk_nan(i) : chunk_inf(i)) return i;
+    end
+    return -1;
+  endfunction
+
   task automatic check_flags();
     bit nan_expected;
     bit inf_expected;
@@ -352,6 +385,7 @@ module smx_tile_tb;
     string file;
     int reset_at;
     bit reset_done;
+    int advancing_resets [$];
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
@@ -368,16 +402,19 @@ module smx_tile_tb;
         file = "tests/cases/tile_specials.hex";
         stall_percent = 10;
         long_stall_percent = 10;
+        gap_percent = 15;
       end
       "rows": begin
         file = "tests/cases/tile_rows.hex";
         stall_percent = 30;
         long_stall_percent = 20;
+        gap_percent = 5;
       end
       "random": begin
         file = "tests/cases/tile_random.hex";
         stall_percent = 20 + 20 * int'(seed % 3);
         long_stall_percent = 30;
+        gap_percent = 10;
         reset_at = 256 + 100;
       end
       default: begin
@@ -392,12 +429,21 @@ module smx_tile_tb;
       fail($sformatf("%s could not be loaded", file));
       finish_bench();
     end
+    if (test_name == "specials") begin
+      advancing_resets.push_back(flagged_chunk(256 + 64, 1'b1));
+      advancing_resets.push_back(flagged_chunk(8 * 256 + 64, 1'b0));
+      if (advancing_resets[0] < 0 || advancing_resets[1] < 0 || advancing_resets[0] / 256 >= advancing_resets[1] / 256) begin
+        fail("setup: no NaN chunk in key tile 1 or +inf chunk after key tile 8 for the resets");
+        finish_bench();
+      end
+    end
 
     // Reset
     repeat (6) step(1'b0, 0, 1'b0);
     repeat (2) step(1'b0, 0, 1'b1);
 
-    // Key tiles one after another, each drained before the next, so flags can be told apart
+    // Key tiles one after another, each drained before the next, so flags can be told apart. Reads
+    // also pause now and then without a stall, which leaves a bubble behind a chunk.
     reset_done = 1'b0;
     for (int t = 0; t < chunk_count / 256; t++) begin
       window_tile = t;
@@ -409,7 +455,12 @@ module smx_tile_tb;
           reset_done = 1'b1;
           next_chunk = 256 * t;
         end
-        step(1'b1, -1, 1'b1);
+        if (advancing_resets.size() > 0 && next_chunk == advancing_resets[0]) begin
+          void'(advancing_resets.pop_front());
+          reset_advancing();
+          next_chunk = 256 * t;
+        end
+        step(random_range(0, 99) >= gap_percent, -1, 1'b1);
       end
       while (busy()) step(1'b0, -1, 1'b1);
       repeat (4) step(1'b0, 0, 1'b1);
@@ -421,8 +472,9 @@ module smx_tile_tb;
     end
     check_flags();
     if (chunks_out < longint'(chunk_count)) fail($sformatf("%0d chunks left the tile, expected %0d", chunks_out, chunk_count));
-    $display("%0d chunks and %0d row sums checked in %0d cycles, %0d of them stalled", chunks_out, sums_checked, cycle,
-             stall_cycles);
+    if (advancing_resets.size() > 0) fail("setup: a reset in an advancing key tile was not reached");
+    $display("%0d chunks, %0d row sums and %0d flag pulses checked in %0d cycles, %0d of them stalled", chunks_out,
+             sums_checked, flag_pulses, cycle, stall_cycles);
     finish_bench();
   end
 

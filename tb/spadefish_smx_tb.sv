@@ -10,6 +10,7 @@ module spadefish_smx_tb;
   localparam int MAX_STAT_ROWS = 1024;
   localparam int REPORT_LIMIT = 20;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int SETTLE_PHASES = 10;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
@@ -123,6 +124,7 @@ module spadefish_smx_tb;
   int gap_policy = GAP_NONE;
   int tile_gap_cycles = 0;
   bit p_hold = 1'b0;
+  int p_hold_marks [$];
   bit stat_hold = 1'b0;
   int p_run = 0;
   int stat_run = 0;
@@ -375,6 +377,10 @@ module spadefish_smx_tb;
             hold_stat_target = stat_rows_through(p_index / 256);
           end
           p_index++;
+          if (p_hold_marks.size() > 0 && p_index == p_hold_marks[0]) begin
+            void'(p_hold_marks.pop_front());
+            p_hold = 1'b1;
+          end
         end
       end
 
@@ -714,6 +720,75 @@ module spadefish_smx_tb;
     expect_quiet(100);
     reg_expect(ADDRESS_KEY_TILES, tiles, "KEY_TILES after the special key tiles");
     reg_expect(ADDRESS_STAT_ROWS, rows, "STAT_ROWS after the special key tiles");
+    position_sweep(tiles, rows);
+  endtask
+
+  function automatic bit is_nan(input logic [15:0] score);
+    return score[14:7] == 8'hFF && score[6:0] != 7'd0;
+  endfunction
+
+  // Each beat of the position sweep that holds +inf or NaN gets its own window: p_ready falls a few
+  // P beats after it, which freezes the reads well before the next such beat, and ERROR is read and
+  // cleared while they stand still. A flag that one score position fails to raise shows as a
+  // missing bit in that position's window.
+  task automatic position_sweep(input int first_tile, input int first_row);
+    int tiles;
+    int rows;
+    int windows;
+    int inf_at [$];
+    int nan_at [$];
+    logic [1039:0] beat;
+    logic [31:0] value;
+    logic [31:0] expected;
+    int waited;
+    load_case("positions", first_tile, first_row, tiles, rows);
+    for (int k = first_tile; k < first_tile + tiles; k++) begin
+      for (int b = 0; b < 256; b++) begin
+        beat = score_memory[k * 256 + b];
+        if (beat[1024 +: 8] != 8'(b)) fail("setup: the position sweep is not sent in address order");
+        for (int j = 0; j < 64; j++) begin
+          if (beat[16 * j +: 16] == 16'h7F80) begin
+            inf_at.push_back(j);
+            nan_at.push_back(-1);
+            p_hold_marks.push_back(k * 256 + b + 8);
+          end
+        end
+        for (int j = 0; j < 64; j++) begin
+          if (is_nan(beat[16 * j +: 16])) begin
+            if (p_hold_marks.size() == 0 || p_hold_marks[$] != k * 256 + b + 8) fail("setup: a NaN beat without +inf");
+            else nan_at[$] = j;
+          end
+        end
+      end
+    end
+    windows = p_hold_marks.size();
+    if (windows != 64) fail($sformatf("setup: %0d +inf beats in the position sweep, expected 64", windows));
+
+    reg_write(ADDRESS_ERROR, 32'h7);
+    reg_expect(ADDRESS_ERROR, 0, "ERROR before the position sweep");
+    expect_tiles(first_tile, tiles);
+    expect_stats(first_row, rows);
+    send_tiles(first_tile, tiles);
+    for (int i = 0; i < windows; i++) begin
+      for (waited = 0; waited < 2000 && !p_hold; waited++) @(posedge clk);
+      if (!p_hold) begin
+        fail($sformatf("position sweep: P stopped before window %0d", i));
+        break;
+      end
+      reg_read(ADDRESS_ERROR, value);
+      expected = {30'b0, inf_at[i] >= 0, nan_at[i] >= 0};
+      if (value !== expected) begin
+        fail($sformatf("ERROR %08h, expected %08h, for +inf at score %0d (tile %0d lane %0d) and NaN at score %0d (tile %0d lane %0d)",
+                       value, expected, inf_at[i], inf_at[i] / 8, inf_at[i] % 8, nan_at[i], nan_at[i] / 8, nan_at[i] % 8));
+      end
+      reg_write(ADDRESS_ERROR, 32'h3);
+      p_hold = 1'b0;
+    end
+    wait_done(4000, "position sweep");
+    expect_quiet(100);
+    reg_expect(ADDRESS_ERROR, 0, "ERROR after the position sweep");
+    reg_expect(ADDRESS_KEY_TILES, first_tile + tiles, "KEY_TILES after the position sweep");
+    reg_expect(ADDRESS_STAT_ROWS, first_row + rows, "STAT_ROWS after the position sweep");
   endtask
 
   task automatic test_rows();
@@ -725,7 +800,7 @@ module spadefish_smx_tb;
     expect_tiles(0, tiles);
     expect_stats(0, rows);
     send_tiles(0, tiles);
-    wait_done(8000, "row boundaries");
+    wait_done(16000, "row boundaries and fraction sweep");
     p_policy = READY_ALWAYS;
     expect_quiet(100);
     expect_errors(0, tiles, "no flags in the row cases");
@@ -816,6 +891,9 @@ module spadefish_smx_tb;
   task automatic test_reg_reset();
     int tiles;
     int rows;
+    int idle_latency;
+    int busy_latency;
+    int delay_total;
     load_case("workload", 0, 0, tiles, rows);
     reset_both();
     expect_tiles(0, tiles);
@@ -872,6 +950,78 @@ module spadefish_smx_tb;
     reg_expect(ADDRESS_KEY_TILES, tiles, "KEY_TILES across the register resets");
     reg_expect(ADDRESS_STAT_ROWS, rows, "STAT_ROWS across the register resets");
     expect_errors(0, tiles, "ERROR across the register resets");
+
+    // Short register resets that end while an aborted read's completion is still on its way back,
+    // so its synchronized copy is high in the first sample after the release. The port then counts
+    // its four low samples from the sample after, one reg_clk cycle later than at an idle port. The
+    // core's part of each access takes one reg_clk cycle more or less with the phase of clk, so the
+    // delay is judged as a sum over ten phases spread evenly over the clk period, where that part
+    // cancels out.
+    delay_total = 0;
+    for (int i = 0; i < SETTLE_PHASES; i++) begin
+      settle_trial(1'b0, (0.5 + real'(i)) / real'(SETTLE_PHASES), idle_latency);
+      settle_trial(1'b1, (0.5 + real'(i)) / real'(SETTLE_PHASES), busy_latency);
+      $display("read after a short reg_rst_n at clk phase %.2f: %0d reg_clk cycles at an idle port, %0d with a completion returning",
+               (0.5 + real'(i)) / real'(SETTLE_PHASES), idle_latency, busy_latency);
+      if (busy_latency < idle_latency || busy_latency > idle_latency + 2) begin
+        fail($sformatf("a read after a short reg_rst_n took %0d reg_clk cycles with a completion returning and %0d at an idle port",
+                       busy_latency, idle_latency));
+      end
+      delay_total += busy_latency - idle_latency;
+    end
+    if (delay_total < SETTLE_PHASES - 2 || delay_total > SETTLE_PHASES + 2) begin
+      fail($sformatf("a returning completion delayed the next access by %0d reg_clk cycles over %0d phases, expected %0d",
+                     delay_total, SETTLE_PHASES, SETTLE_PHASES));
+    end
+  endtask
+
+  // One register reset shorter than a reg_clk cycle, two cycles after a read of ID was sent (busy) or
+  // at an idle port, then a read of ID from the first reg_clk cycle after the release. The reset is
+  // placed at the same phase of clk in every trial, and the latency is counted in reg_clk cycles.
+  task automatic settle_trial(input bit busy, input real target_phase, output int latency);
+    real phase;
+    bit done;
+    repeat (12) @(posedge reg_clk);
+    for (int waited = 0; waited <= 400; waited++) begin
+      @(posedge reg_clk);
+      phase = ($realtime - clk_edge_time) / clk_period_measured;
+      phase = phase - $floor(phase);
+      if (phase > target_phase - 0.02 && phase < target_phase + 0.02) break;
+      if (waited == 400) fail("setup: no reg_clk edge at the phase of a settle trial");
+    end
+    #(1.0);
+    if (busy) begin
+      reg_req = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = ADDRESS_ID;
+    end
+    repeat (3) @(posedge reg_clk);
+    #(0.9);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #(0.9);
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    #(0.2);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDRESS_ID;
+    latency = 0;
+    done = 1'b0;
+    while (!done && latency < 200) begin
+      @(posedge reg_clk);
+      latency++;
+      if (reg_ack === 1'b1) begin
+        done = 1'b1;
+        if (reg_rdata !== ID_VALUE) begin
+          fail($sformatf("read of ID after a short reg_rst_n (%s port) gave %08h", busy ? "busy" : "idle", reg_rdata));
+        end
+      end
+    end
+    if (!done) fail($sformatf("no reg_ack after a short reg_rst_n (%s port)", busy ? "busy" : "idle"));
+    #(1.0);
+    reg_req = 1'b0;
+    for (int waited = 0; waited < 200 && reg_ack === 1'b1; waited++) @(posedge reg_clk);
   endtask
 
   // Starts a read in the first reg_clk cycle after a reset release
@@ -1137,15 +1287,16 @@ module spadefish_smx_tb;
     bit write_outcome [12];
     bit seen_before;
     bit seen_after;
+    logic [31:0] expected;
     load_case("specials", 0, 0, tiles, rows);
     load_case("duplicates", 2, 128, duplicate_tiles, duplicate_rows);
     reset_both();
-    expect_tiles(0, 3);
+    expect_tiles(0, 2 + duplicate_tiles);
     expect_stats(0, 128 + duplicate_rows);
 
     // Every beat up to the duplicates goes freely
     source_limit = 3 * 256 - 24;
-    send_tiles(0, 3);
+    send_tiles(0, 2 + duplicate_tiles);
     while (score_count < longint'(source_limit) && cycle < 3000) @(posedge clk);
     wait_p_index(2 * 256, 2000);
     wait_cycles(30);
@@ -1174,11 +1325,43 @@ module spadefish_smx_tb;
       $display("duplicate %0d edges after the request is sampled: read sees %b, clear leaves %b", i - 2, read_outcome[i],
                write_outcome[i]);
     end
+    for (int k = 3; k < 2 + duplicate_tiles; k++) duplicate_sweep(k);
     source_limit = -1;
 
-    wait_done(4000, "key tile with duplicates");
+    wait_done(4000, "key tiles with duplicates");
     expect_quiet(100);
-    reg_expect(ADDRESS_ERROR, {29'b0, tile_flags[2]} & 32'h3, "ERROR after the key tile with duplicates");
+    expected = '0;
+    for (int k = 2; k < 2 + duplicate_tiles; k++) expected[1:0] = expected[1:0] | tile_flags[k][1:0];
+    reg_expect(ADDRESS_ERROR, expected, "ERROR after the key tiles with duplicates");
+  endtask
+
+  // A key tile whose first half writes each of its addresses once and whose second half repeats
+  // them, one beat at a time. ERROR.duplicate is read after each repeat and cleared, so a bitmap bit
+  // that is never set shows in its own address's read. Reads of earlier key tiles may set the other
+  // flags meanwhile, so only the duplicate bit is judged.
+  task automatic duplicate_sweep(input int tile);
+    logic [31:0] value;
+    logic [7:0] address;
+    int waited;
+    source_limit = tile * 256 + 128;
+    for (waited = 0; waited < 3000 && score_count < longint'(source_limit); waited++) @(posedge clk);
+    if (score_count != longint'(source_limit)) fail($sformatf("setup: %0d score beats taken before the sweep of key tile %0d", score_count, tile));
+    wait_cycles(4);
+    reg_read(ADDRESS_ERROR, value);
+    if (value[2] !== 1'b0) fail($sformatf("ERROR.duplicate set by the first writes of key tile %0d", tile));
+    for (int i = 0; i < 128; i++) begin
+      address = score_memory[tile * 256 + 128 + i][1031:1024];
+      source_limit++;
+      for (waited = 0; waited < 200 && score_count < longint'(source_limit); waited++) @(posedge clk);
+      if (score_count != longint'(source_limit)) fail($sformatf("setup: the repeated beat at address %0d was not taken", address));
+      wait_cycles(4);
+      reg_read(ADDRESS_ERROR, value);
+      if (value[2] !== 1'b1) begin
+        fail($sformatf("a repeated beat at address %0d (row %0d, half %0d) did not set ERROR.duplicate", address, address[7:1],
+                       address[0]));
+      end
+      reg_write(ADDRESS_ERROR, 32'h4);
+    end
   endtask
 
   // Main

@@ -347,7 +347,71 @@ def rows_case():
     flags = [(1, 0), (0, 0), (0, 1), (1, 1)]
     orders = [address_order(), shuffled_order(rng), halves_apart_order(), reversed_order()]
     return [beats_of(words_from_rows(rows), first, last, order)
-            for rows, (first, last), order in zip(tiles, flags, orders)]
+            for rows, (first, last), order in zip(tiles, flags, orders)] + fraction_tiles()
+
+
+# Fraction sweep
+
+def fraction_scores():
+    """The smallest finite score of each fraction of x_fix that BF16 can reach, in fraction order."""
+    best = {}
+    for bits in range(0x10000):
+        if bits & 0x7F80 == 0x7F80:
+            continue
+        x_fix = smx.decode(bits)[0]
+        fraction = x_fix & 0xFFF
+        if fraction not in best or abs(x_fix) < abs(smx.decode(best[fraction])[0]):
+            best[fraction] = bits
+    return [best[fraction] for fraction in sorted(best)]
+
+
+FRACTION_TILES = 5
+
+
+def fraction_tiles():
+    """Every score position sees every reachable fraction once, so each bit of t and k reaches P.
+
+    All scores lie within 0.5 of zero, so no P is flushed and the rows keep a maximum of 0 or 1.
+    """
+    scores = fraction_scores()
+    count = len(scores)
+    assert count == 256 * FRACTION_TILES
+    stride = count // 64
+    flags = [(1, 0)] + [(0, 0)] * (FRACTION_TILES - 2) + [(0, 1)]
+    tiles = []
+    for tile, (first, last) in enumerate(flags):
+        words = {}
+        for address in range(256):
+            beat = 256 * tile + address
+            words[(address >> 1, address & 1)] = [scores[(beat + stride * j) % count] for j in range(64)]
+        tiles.append(beats_of(words, first, last, address_order()))
+    return tiles
+
+
+# Position sweep
+
+POSITION_TILES = 8
+POSITION_SPACING = 32
+
+
+def position_tiles(rng):
+    """One +inf and one NaN in the half-0 beat of every 16th row, each at its own score position.
+
+    Over the eight key tiles every position holds +inf once and NaN once, and no other beat holds
+    either, so ERROR.inf and ERROR.nan can be read for each position alone.
+    """
+    windows = 256 // POSITION_SPACING
+    tiles = []
+    for tile in range(POSITION_TILES):
+        rows = [[normal(rng, 0.0, 3.0) for _ in range(128)] for _ in range(128)]
+        for window in range(windows):
+            position = windows * tile + window
+            row = rows[POSITION_SPACING * window // 2]
+            row[position] = PLUS_INF
+            row[(position + 29) % 64] = nan(rng)
+        first, last = int(tile == 0), int(tile == POSITION_TILES - 1)
+        tiles.append(beats_of(words_from_rows(rows), first, last, address_order()))
+    return tiles
 
 
 # Cases
@@ -397,16 +461,34 @@ def specials_case():
 DUPLICATE_TRIALS = 24
 
 
-def duplicates_case():
-    """The first special block, then a key tile whose last beats all repeat (row 0, half 0).
+def duplicate_sweep_tile(rng, addresses, first, last):
+    """Each address written once, then once more, so every one of them is a duplicate on its own."""
+    rows = [workload_row(rng, row, causal=False) for row in range(128)]
+    order = [(address >> 1, address & 1) for address in addresses]
+    rng.shuffle(order)
+    repeats = [(row, half, [normal(rng, 0.0, 4.0) for _ in range(64)]) for row, half in order]
+    rng.shuffle(repeats)
+    return beats_of(words_from_rows(rows), first, last, order + repeats)
 
-    Rows 116 to 127 are never written, so they keep the first special key tile's data.
+
+def duplicates_case():
+    """The first special block, a key tile whose last beats all repeat (row 0, half 0), and a sweep.
+
+    Rows 116 to 127 of the third key tile are never written, so they keep the first special key
+    tile's data. The sweep's two key tiles repeat addresses 0 to 127 and then 128 to 255, and the
+    other half of each keeps the word of two key tiles before.
     """
     rng = random.Random(6)
     rows = [workload_row(rng, row, causal=False) for row in range(128)]
     order = address_order()[:256 - DUPLICATE_TRIALS]
     order += [(0, 0, [normal(rng, 0.0, 4.0) for _ in range(64)]) for _ in range(DUPLICATE_TRIALS)]
-    return specials_case()[:2] + [beats_of(words_from_rows(rows), 1, 1, order)]
+    sweep = [duplicate_sweep_tile(rng, range(0, 128), 1, 0), duplicate_sweep_tile(rng, range(128, 256), 0, 1)]
+    return specials_case()[:2] + [beats_of(words_from_rows(rows), 1, 1, order)] + sweep
+
+
+def positions_case():
+    """Both special blocks, then the position sweep as one query block."""
+    return specials_case() + position_tiles(random.Random(7))
 
 
 # Files
@@ -526,10 +608,12 @@ def main():
         size, chunks[name] = write_case(name, builder())
         total += size
 
-    # written as key tile 2 after the first two special key tiles
+    # written as key tile 2 after the first two special key tiles, and as key tile 4 after all four
     size, chunks["duplicates"] = write_case("duplicates", duplicates_case(), skip=2)
     total += size
-    total += write_tile_case("specials", [(chunks["specials"], 0), (chunks["specials"], 5)])
+    size, chunks["positions"] = write_case("positions", positions_case(), skip=4)
+    total += size
+    total += write_tile_case("specials", [(chunks["specials"], 0), (chunks["specials"], 5), (chunks["positions"], 0)])
     total += write_tile_case("rows", [(chunks["rows"], 3)])
     total += write_tile_case("random", [(chunks["workload"][:4], 6), (chunks["after_reset"], 1)])
     print(f"{total} bytes in {CASES.relative_to(ROOT)}")
