@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= 8
 include flow/smx_tile.mk
 include flow/spadefish_smx.mk
 
-.PHONY: check model-test function-tile function-top early-tile early-top floorplan-check floorplan-check-fault
+.PHONY: check model-test function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
 check: model-test function-tile function-top tile-gpl early-tile early-top floorplan-check floorplan-check-fault
@@ -29,8 +29,20 @@ function-top:
 early-tile: | $(TILE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --early $(TILE_RESULTS)/3_3_place_gp.odb
 
-early-top: | $(TOP_RESULTS)/1_synth.odb
-	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/1_2_yosys.v
+# The top's synthesis here reads tile views written from the tile's global placement, so that
+# CI needs no routed tile. Its results go to a folder of their own.
+EARLY_VIEWS = $(TILE_WORK)/early_views
+EARLY_TOP_WORK = $(CURDIR)/build/spadefish_smx_early
+
+early-views: | $(TILE_RESULTS)/3_3_place_gp.odb
+	for corner in slow typical fast; do \
+	  $(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=early_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_STAGE=3_3_place_gp VIEW_DIR=$(EARLY_VIEWS); \
+	done
+
+early-top: early-views
+	$(MAKE) top-synth TILE_VIEWS=$(EARLY_VIEWS) TOP_WORK=$(EARLY_TOP_WORK)
+	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --early $(EARLY_TOP_WORK)/results/asap7/spadefish_smx/base/1_2_yosys.v
 
 # Floorplan and scan targets of the placed tile
 CHECK_TILE = CHECK_LEVEL=smx_tile CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb \

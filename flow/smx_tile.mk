@@ -1,4 +1,4 @@
-# smx_tile: synthesis, floorplan and placement, the flow gates, and the views for the top.
+# smx_tile: synthesis to GDS, the flow gates, and the views for the top.
 # Each stage target starts from the saved database of the stage before, and makes that
 # one first only if it is missing.
 
@@ -44,10 +44,42 @@ define tile_place
 	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
 endef
 
+# Clock tree, with the tree's latency and skew on record
+define tile_cts
+	$(TILE_FLOW) do-cts
+	$(call tile_gate,4_cts,sdc setup chains placement supply,1)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_4_cts REPORT_STAGE=4_cts
+endef
+
+# Detailed routing is pinned to its own thread count, so that it repeats.
+TILE_ROUTE_CORES = 8
+
+define tile_route
+	$(TILE_FLOW) do-5_1_grt
+	$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile_gate,5_route,sdc setup chains placement,1)
+endef
+
+# Fill and the last repair buffers join the supplies only in the final stage, so the
+# supply gate waits for it.
+define tile_finish
+	$(TILE_FLOW) do-finish
+	$(TILE_FLOW) do-gds
+	$(call tile_gate,6_final,sdc setup chains placement supply,1)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_6_final REPORT_STAGE=6_final
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_6_final REPORT_STAGE=6_final
+	klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds -rd png=$(TILE_WORK)/reports/smx_tile.png -rd width=600 \
+	  -r $(TILE_PROJECT)/flow/common/layout_image.py
+endef
+
 # $(call tile_view,CORNER) writes one corner's model, and the LEF with the slow one
 define tile_view
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-	  VIEW_CORNER=$(1) VIEW_STAGE=3_place VIEW_DIR=$(TILE_WORK)/views
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  VIEW_CORNER=$(1) VIEW_STAGE=6_final VIEW_DIR=$(TILE_WORK)/views
 endef
 
 define tile_views
@@ -56,9 +88,9 @@ define tile_views
 	$(call tile_view,fast)
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-views tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-finish tile-views tile-clean
 
-tile: tile-place tile-views
+tile: tile-place tile-cts tile-route tile-finish tile-views
 
 tile-synth:
 	$(tile_synth)
@@ -72,7 +104,16 @@ tile-gpl: | $(TILE_RESULTS)/2_floorplan.odb
 tile-place: | $(TILE_RESULTS)/2_floorplan.odb
 	$(tile_place)
 
-tile-views: | $(TILE_RESULTS)/3_place.odb
+tile-cts: | $(TILE_RESULTS)/3_place.odb
+	$(tile_cts)
+
+tile-route: | $(TILE_RESULTS)/4_cts.odb
+	$(tile_route)
+
+tile-finish: | $(TILE_RESULTS)/5_route.odb
+	$(tile_finish)
+
+tile-views: | $(TILE_RESULTS)/6_final.odb
 	$(tile_views)
 
 $(TILE_RESULTS)/1_synth.odb:
@@ -83,6 +124,15 @@ $(TILE_RESULTS)/2_floorplan.odb: | $(TILE_RESULTS)/1_synth.odb
 
 $(TILE_RESULTS)/3_place.odb: | $(TILE_RESULTS)/2_floorplan.odb
 	$(tile_place)
+
+$(TILE_RESULTS)/4_cts.odb: | $(TILE_RESULTS)/3_place.odb
+	$(tile_cts)
+
+$(TILE_RESULTS)/5_route.odb: | $(TILE_RESULTS)/4_cts.odb
+	$(tile_route)
+
+$(TILE_RESULTS)/6_final.odb: | $(TILE_RESULTS)/5_route.odb
+	$(tile_finish)
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/views

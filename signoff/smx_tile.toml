@@ -47,3 +47,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chained after global placement"
+
+# Power on the random-score run, whose chunks keep every lane busy. The drop is
+# taken from the M5 straps, which are the tile's supply pins.
+[power]
+workload = "test=random,seed=1"
+
+# P is never negative, so the sign bit of every lane's BF16 word is a constant 0
+[[allow]]
+what = "constant_output"
+names = ["p_data_out[15]", "p_data_out[31]", "p_data_out[47]", "p_data_out[63]", "p_data_out[79]", "p_data_out[95]", "p_data_out[111]", "p_data_out[127]"]
+reason = "P lies in [0, 1], so bit 15 of each lane is the sign bit and always 0"

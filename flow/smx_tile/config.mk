@@ -34,8 +34,19 @@ export SCAN_CHAINS = clk scan_in scan_out
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.1
+export POST_GLOBAL_PLACE_TCL = $(TILE_DIR)/post_global_place.tcl
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # Timing repair
 # Hold keeps 10 ps in hand, since the tile's flops come out a few ps worse in the
 # top's flat timing than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# The port budgets follow the tree, so timing is repaired only once the constraints
+# have been read again against it, in the hook after the tree.
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_wire.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export TREE_SDC = $(TILE_DIR)/func.sdc

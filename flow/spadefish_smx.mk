@@ -1,0 +1,66 @@
+# spadefish_smx, the top level, through the flow with its gates
+# Each stage starts from the database that the stage before it saved.
+
+TOP_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(TOP_PROJECT)/flow/common/orfs.mk
+
+TOP_CONFIG = $(TOP_PROJECT)/flow/spadefish_smx/config.mk
+TOP_WORK = $(TOP_PROJECT)/build/spadefish_smx
+TOP_RESULTS = $(TOP_WORK)/results/asap7/spadefish_smx/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/spadefish_smx/base
+TOP_FLOW = $(call orfs,$(TOP_CONFIG),$(TOP_WORK))
+TOP_FUNC = $(TOP_PROJECT)/flow/spadefish_smx/func.sdc
+TOP_SHIFT = $(TOP_PROJECT)/flow/spadefish_smx/shift.sdc
+
+define top_gate
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
+	  GATE_STAGE=$(1) GATE_SDC=$(TOP_FUNC) GATE_CHECKS='$(2)' GATE_LEGAL=$(or $(3),0)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
+	  GATE_STAGE=$(1) GATE_SDC=$(TOP_SHIFT) GATE_CHECKS=sdc
+endef
+
+define top_macros
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/macros.tcl RUN_LOG_NAME_STEM=macros_$(1) \
+	  GATE_STAGE=$(1)
+endef
+
+define top_synth
+	$(TOP_FLOW) do-yosys do-1_synth
+	$(call top_gate,1_synth,sdc setup)
+	cat $(TOP_REPORTS)/synth_cells.txt
+endef
+
+define top_floorplan
+	$(TOP_FLOW) do-floorplan
+	$(call top_gate,2_floorplan,sdc setup placement supply)
+	$(call top_macros,2_floorplan)
+endef
+
+define top_place
+	$(TOP_FLOW) do-place
+	$(call top_gate,3_place,sdc setup chains placement supply,1)
+	$(call top_macros,3_place)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_3_place REPORT_STAGE=3_place
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TOP_RESULTS)/3_place.odb \
+	  IMAGE_FILE=$(TOP_WORK)/reports/spadefish_smx_place.png \
+	  openroad -gui -no_splash -threads $(ORFS_CORES) $(TOP_PROJECT)/flow/spadefish_smx/image.tcl
+	test -s $(TOP_WORK)/reports/spadefish_smx_place.png
+endef
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth:
+	$(top_synth)
+
+top-floorplan: | $(TOP_RESULTS)/1_synth.odb
+	$(top_floorplan)
+
+top-place: | $(TOP_RESULTS)/2_floorplan.odb
+	$(top_place)
+
+$(TOP_RESULTS)/1_synth.odb:
+	$(top_synth)
+
+$(TOP_RESULTS)/2_floorplan.odb: | $(TOP_RESULTS)/1_synth.odb
+	$(top_floorplan)

@@ -1,0 +1,90 @@
+# spadefish_smx, the top level with eight hardened tiles
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+export TOP_FLOW_DIR
+
+export DESIGN_NAME = spadefish_smx
+export DESIGN_NICKNAME = spadefish_smx
+
+include $(TOP_FLOW_DIR)/../common/settings.mk
+
+# Macro views
+# The tile's views come from its own flow. TILE_VIEWS may point at another set for a trial.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+SRAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TILE_VIEWS ?= $(PROJECT_DIR)/build/smx_tile/views
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(TILE_VIEWS)/smx_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis, with the tile as a black box from its Liberty view
+RTL_DIR = $(PROJECT_DIR)/rtl
+export VERILOG_FILES = \
+  $(RTL_DIR)/smx_pkg.sv \
+  $(RTL_DIR)/smx_clock_gate.sv \
+  $(RTL_DIR)/smx_sync.sv \
+  $(RTL_DIR)/smx_reset_sync.sv \
+  $(RTL_DIR)/smx_buffer_ram.sv \
+  $(RTL_DIR)/smx_stat_ram.sv \
+  $(RTL_DIR)/smx_score_input.sv \
+  $(RTL_DIR)/smx_score_buffer.sv \
+  $(RTL_DIR)/smx_read_control.sv \
+  $(RTL_DIR)/smx_meta_pipe.sv \
+  $(RTL_DIR)/smx_max_unit.sv \
+  $(RTL_DIR)/smx_p_output.sv \
+  $(RTL_DIR)/smx_fp32_merge.sv \
+  $(RTL_DIR)/smx_row_stats.sv \
+  $(RTL_DIR)/smx_reg_port.sv \
+  $(RTL_DIR)/smx_reg_file.sv \
+  $(RTL_DIR)/spadefish_smx.sv
+
+export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Constraints for the gates
+export FUNC_SDC = $(TOP_FLOW_DIR)/func.sdc
+export SHIFT_SDC = $(TOP_FLOW_DIR)/shift.sdc
+
+# Floorplan
+# The die and core follow from the tile's size in floorplan.tcl, and every macro is placed by
+# macro_place.tcl. Rows stop short of the SRAM channels' mouths, and pins go in after the grid,
+# so that they keep off its straps.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_TAPCELL_TCL = $(TOP_FLOW_DIR)/mouths.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pins.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan chains: clock, head, tail
+# Chains 0 to 7 run through a run of the top's clk flops and on into tile i's own chain,
+# chain 8 through the reg_clk flops.
+export SCAN_CHAINS = \
+  clk scan_in[0] u_tile0/scan_in clk scan_in[1] u_tile1/scan_in \
+  clk scan_in[2] u_tile2/scan_in clk scan_in[3] u_tile3/scan_in \
+  clk scan_in[4] u_tile4/scan_in clk scan_in[5] u_tile5/scan_in \
+  clk scan_in[6] u_tile6/scan_in clk scan_in[7] u_tile7/scan_in \
+  reg_clk scan_in[8] scan_out[8]
+export SCAN_END_EXCLUDE = *first_stage*
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_links.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100

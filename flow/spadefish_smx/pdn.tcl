@@ -1,0 +1,63 @@
+# Power grid of the top: rails on M1 and M2, straps on M5 to M9, M9 as the block's supply pins
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+
+set geometry [top_geometry]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M5 to M7 also carry signals, so their straps stay sparse. M8 and M9 carry power only.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+
+# Extra M9 straps halve the pitch over the SRAM block, which draws most of the top's current
+lassign [dict get $geometry core] core_x0
+set sram_west [lindex [dict get $geometry srams 0 0] 0]
+set sram_east [expr {[lindex [dict get $geometry srams 4 1] 0] + [lindex [dict get $geometry sram_size] 0]}]
+set extra_offset [expr {3.0 + 10.8}]
+while {$core_x0 + $extra_offset < $sram_west} {
+  set extra_offset [expr {$extra_offset + 21.6}]
+}
+set extra_count [expr {int(($sram_east - $core_x0 - $extra_offset) / 21.6) + 1}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset $extra_offset \
+  -number_of_straps $extra_count
+
+# A strap pair down the middle of each SRAM pair's channel and of the channel between the tile
+# columns, whose short rows no regular strap is sure to cross
+set channels [list [expr {[lindex [dict get $geometry pair_channels] 0] + [dict get $geometry pair_channel] / 2}] \
+  [expr {[lindex [dict get $geometry pair_channels] 1] + [dict get $geometry pair_channel] / 2}] \
+  [expr {([lindex [dict get $geometry channel] 0] + [lindex [dict get $geometry channel] 1]) / 2}]]
+foreach center $channels {
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -number_of_straps 1 \
+    -offset [format %.3f [expr {$center - $core_x0 - 0.156}]]
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen spaces V6 cuts 34 nm apart, below the deck's 45 nm
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+# Default V8 arrays on 1.6 um straps break the deck's cut spacing
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles: supply pins on M5, joined from the M6 straps that cross them
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells smx_tile -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tiles -layers {M5 M6}
+
+# SRAMs and register files: supply pins on M4, joined by M5 straps of their own
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
