@@ -131,6 +131,17 @@ proc check_chains {heads_tails} {
         }
       }
       if {$next == ""} {
+        # A port buffer may stand between the last flop and the tail port
+        foreach iterm [$net getITerms] {
+          set cell [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && [string match "BUF*" [$cell getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+              if {[$output isOutputSignal]} {
+                set net [$output getNet]
+              }
+            }
+          }
+        }
         break
       }
       if {[[$next getMaster] getType] == "BLOCK"} {
