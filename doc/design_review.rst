@@ -211,7 +211,7 @@ Plan
        ``score_first = 0``. It uses the bank of block n without waiting, reads it for its merges and
        writes rows that have not been read out.
      - minor
-     - Open. The interface forbids the sequence. Proposed fix: the buffer read of every key tile
-       waits until its bank has finished its readout, which changes nothing for well-formed
-       traffic.
-     - no run yet
+     - Fixed. The buffer read of every key tile, not only one with ``first``, waits until its bank
+       has finished its readout, which changes nothing for well-formed traffic.
+     - stat_hold run for a first key tile; no run sends a key tile without ``first`` after a last
+       one (listed in tb/pending)

@@ -399,8 +399,9 @@ Where requests meet
    * - ``score_first`` or ``score_last`` changes within a key tile
      - The values of the key tile's first beat are used and the later values are ignored.
    * - The key tile after one with ``score_last`` lacks ``score_first``
-     - Not allowed. Its rows merge with whatever the bank holds, and if that bank is still being
-       read out, neither the merge nor the readout is defined.
+     - It starts a new query block on the other bank without ``first``. Its buffer read waits
+       until that bank's readout has finished, like any key tile, and its rows then merge with the
+       statistics that the bank holds from two query blocks before (undefined after a reset).
    * - A key tile with ``score_first`` arrives while the query block before it had no ``score_last``
      - The new query block uses the same bank, overwrites the old statistics, and the old block is
        never read out.

@@ -72,7 +72,8 @@ The third, ``record``, fails because the run table has no row for the tile yet.
     Scan tail scan_out buffered by output_scan_out
     [INFO RSZ-0032] Inserted 1141 hold buffers.
     [INFO DRT-0199]   Number of violations = 0.
-    SIGNOFF FAIL smx_tile (not signed off): 26 passed; failed: record
+    SIGNOFF OPEN smx_tile (not signed off): 26 passed; open: record; not applicable: frozen,
+      macros, antenna, rebuilt, levels, goals, faults
 
 .. list-table:: Sign-off figures before and after the fix
    :header-rows: 1
@@ -116,12 +117,13 @@ The third, ``record``, fails because the run table has no row for the tile yet.
 
 TNS is zero at every corner in both modes. The step times of the second run were 363 s for
 placement, 227 s for the tree, 3,278 s for routing, 315 s for the finish and 83 s for the views,
-and sign-off took 614 s.
+and sign-off took 661 s.
 
 Open and unchecked
 ==================
 
-The ``record`` check stays open until the run is recorded with ``--record``. Clock power is 40% of
+The ``record`` check stays open, on the list of open items, until the run is recorded with
+``--record``. Clock power is 40% of
 the total, mostly in the per-gate trees of BUFx12f. A coarser sink clustering would cut it but
 was not tried, since the tree meets every timing bar. The views were written from the routed
 database one corner a session without the port drivers, and nothing checks them against the
