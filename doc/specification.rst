@@ -624,8 +624,9 @@ counted from the mean clock arrival. The top gets the rest of the 1111 ps cycle.
      - 600 ps
      - wire across the array and into the max unit or the west strip
 
-**PLACEHOLDER: these delays are first values. The flow confirms or replaces them after the first
-placement of both levels.** Timing is also checked flat across both levels.
+The tile's routed sign-off meets these budgets at every corner (setup slack 54 ps at the slow
+corner). The tile uses about 300 ps of its 511 ps on its worst output, so the top could be given
+more there if it needs it. Timing is also checked flat across both levels.
 
 Power and IR drop
 =================
@@ -640,8 +641,9 @@ straps are denser over the SRAM block. The tile's own drop is estimated at 0.1 t
 Bump model
 ----------
 
-**PLACEHOLDER: the bump model and its derivation (bump pitch, pad size, the number and positions
-of the VDD and VSS feed points on M9, and the resistance from each bump to the grid).**
+The bump model of the top (bump pitch, pad size and the feed points on M9) is not derived yet,
+and the top's static drop has not been measured. The tile's drop was measured at 0.084% on VDD and
+0.078% on VSS, fed over its M5 pins.
 
 Threshold voltage plan
 ======================

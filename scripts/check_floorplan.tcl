@@ -102,13 +102,34 @@ proc check_supply_layer {layer} {
   verdict [expr {$layers == [list $layer]}] "supply pins on $layer (found: $layers)"
 }
 
-# Scan chains: walk from each head port through the scan inputs of the flops
+# Scan chains: walk from each head port through the scan inputs of the flops, across port
+# buffers and through a tile from its scan_in to its scan_out
+proc next_on_chain {net seen} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin == "SI" && [$inst getName] ni $seen} {
+      return [list flop $inst]
+    }
+    if {$pin == "scan_in" && [[$inst getMaster] getType] == "BLOCK"} {
+      return [list block $inst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+      return [list buffer $inst]
+    }
+  }
+  return {}
+}
+
 proc check_chains {heads_tails} {
   global block
   set flops {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match "ICG*" [$master getName]]} {
+    if {[$master getType] == "CORE" && [$master isSequential] && ![string match "ICG*" [$master getName]]} {
       lappend flops $inst
     }
   }
@@ -118,57 +139,39 @@ proc check_chains {heads_tails} {
     set net [[$block findBTerm $head] getNet]
     set length 0
     set seen {}
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] == "SI" && [[$iterm getInst] getName] ni $seen} {
-          set next [$iterm getInst]
-          break
-        }
-        if {[[$iterm getMTerm] getName] == "scan_in"} {
-          set next [$iterm getInst]
-          break
-        }
+    set blocks {}
+    while {$net != "NULL"} {
+      lassign [next_on_chain $net $seen] kind inst
+      if {$kind == ""} {
+        break
       }
-      if {$next == ""} {
-        # A port buffer may stand between the last flop and the tail port
-        foreach iterm [$net getITerms] {
-          set cell [[$iterm getInst] getMaster]
-          if {[$iterm isInputSignal] && [string match "BUF*" [$cell getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-              if {[$output isOutputSignal]} {
-                set net [$output getNet]
-              }
+      switch $kind {
+        flop {
+          incr length
+          lappend seen [$inst getName]
+          set net [[$inst findITerm QN] getNet]
+        }
+        block {
+          lappend blocks [$inst getName]
+          set net [[$inst findITerm scan_out] getNet]
+        }
+        buffer {
+          set net "NULL"
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              set net [$output getNet]
             }
           }
         }
-        break
-      }
-      if {[[$next getMaster] getType] == "BLOCK"} {
-        set next_net [[$next findITerm scan_out] getNet]
-      } else {
-        incr length
-        lappend seen [$next getName]
-        set next_net [[$next findITerm QN] getNet]
-      }
-      if {$next_net == "NULL"} {
-        break
-      }
-      set net $next_net
-    }
-    set ends [expr {[$block findBTerm $tail] != "NULL" && [[$block findBTerm $tail] getNet] == $net}]
-    if {!$ends} {
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] == "scan_in" && "[[$iterm getInst] getName]/scan_in" == $tail} {
-          set ends 1
-        }
       }
     }
-    verdict $ends "chain $head to $tail, $length flops"
+    set tail_term [$block findBTerm $tail]
+    set ends [expr {$tail_term != "NULL" && $net != "NULL" && [$tail_term getNet] == $net}]
+    verdict $ends "chain $head to $tail, $length flops[expr {[llength $blocks] ? " and [join $blocks]" : ""}]"
     incr chained $length
   }
-  set synchronizers [llength [lmap inst $flops {expr {[string match "DFFAS*" [[$inst getMaster] getName]] || [string match "*sync*" [$inst getName]] ? [$inst getName] : [continue]}}]]
-  verdict [expr {[llength $plain] == $synchronizers}] "flops left out of scan are synchronizers only ([llength $plain] plain, $synchronizers synchronizer)"
+  set synchronizers [llength [lmap name $plain {expr {[string match "*reset*sync.stages*" $name] ? $name : [continue]}}]]
+  verdict [expr {[llength $plain] == $synchronizers}] "flops left out of scan are reset synchronizers only ([llength $plain] plain, $synchronizers in reset synchronizers)"
   verdict [expr {$chained + [llength $plain] == [llength $flops]}] "every scan flop on a chain ($chained of [expr {[llength $flops] - [llength $plain]}])"
 }
 
@@ -264,19 +267,25 @@ if {$level == "smx_tile"} {
   }
   verdict [expr {$widest > 0.0 && $widest <= 12.0}] [format "widest channel between tiles %.2f um (at most 12)" $widest]
 
-  # Keep-outs at the SRAM channels
-  set halos 0
-  foreach inst $srams {
-    if {[$inst getHalo] != "NULL"} {
-      incr halos
+  # Keep-outs: no standard-cell row runs under a macro or within a micron of its edge
+  set crowded 0
+  foreach inst [concat $srams $tiles] {
+    set box [$inst getBBox]
+    set margin $units
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] > [$box xMin] - $margin && [$row_box xMin] < [$box xMax] + $margin &&
+          [$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]} {
+        incr crowded
+        break
+      }
     }
   }
-  set blockages [llength [$block getBlockages]]
-  verdict [expr {$halos == 16 || $blockages > 0}] "keep-outs: $halos SRAM halos, $blockages placement blockages"
+  verdict [expr {$crowded == 0}] "keep-outs: $crowded macros with rows under them or within 1 um"
 
   set chains {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    lappend chains "scan_in\[$chain\]" "u_tile$chain/scan_in"
+    lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
   }
   lappend chains "scan_in\[8\]" "scan_out\[8\]"
   check_chains $chains
