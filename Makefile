@@ -14,7 +14,7 @@ include flow/spadefish_smx.mk
 .PHONY: check model-test function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test function-tile function-top tile-gpl early-tile early-top floorplan-check floorplan-check-fault
+check: model-test function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -54,4 +54,5 @@ floorplan-check: | $(TILE_RESULTS)/3_3_place_gp.odb
 # The same check on a settings file that routes above M5 must fail
 floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M6/' flow/smx_tile/config.mk > build/fault_config.mk
-	! $(CHECK_TILE) CHECK_CONFIG=build/fault_config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	! $(CHECK_TILE) CHECK_CONFIG=build/fault_config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
