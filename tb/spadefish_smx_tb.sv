@@ -548,7 +548,7 @@ module spadefish_smx_tb;
     reg_access(1'b0, address, '0, value);
   endtask
 
-  // Flow helpers
+  // Flow-control tasks
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
