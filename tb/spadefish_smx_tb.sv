@@ -548,7 +548,7 @@ module spadefish_smx_tb;
     reg_access(1'b0, address, '0, value);
   endtask
 
-  // Flow-control tasks
+  // Test sequencing
 
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
