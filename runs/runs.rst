@@ -65,11 +65,20 @@ Areas are cell area over die area.
      - n/a
      - n/a
      - 218.7 x 437.4 um die
+   * - top-place-4
+     - spadefish_smx
+     - detailed placement
+     - -0.96
+     - -1.42
+     - +1.8 (ideal clock)
+     - n/a
+     - n/a
+     - 60,066 / 95,659 (macros included)
 
 Records
 =======
 
 - ``smx_tile-route.rst``: the tile from placement to sign-off, with the two fixes after the
   first run (the unbuffered scan tail port and the constant sign bits of P).
-- ``spadefish_smx-place.rst``: the top's floorplan and placement, and the ``scan_en`` paths that
-  keep it from the placed timing target.
+- ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
+  kept it from the placed timing target, and the placement that meets it.

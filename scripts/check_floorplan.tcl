@@ -104,21 +104,40 @@ proc check_supply_layer {layer} {
 
 # Scan chains: walk from each head port through the scan inputs of the flops, across port
 # buffers and through a tile from its scan_in to its scan_out
-proc next_on_chain {net seen} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin == "SI" && [$inst getName] ni $seen} {
-      return [list flop $inst]
+proc next_on_chain {net seen tail} {
+  # Breadth first through buffers, since repair may split a flop's loads over several of them
+  set nets [list $net]
+  set visited {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[$net getName] in $visited} {
+      continue
     }
-    if {$pin == "scan_in" && [[$inst getMaster] getType] == "BLOCK"} {
-      return [list block $inst]
+    lappend visited [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin == "SI" && [$inst getName] ni $seen} {
+        return [list flop $inst]
+      }
+      if {$pin == "scan_in" && [[$inst getMaster] getType] == "BLOCK"} {
+        return [list block $inst]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
-      return [list buffer $inst]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] == $tail} {
+        return [list tail ""]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
     }
   }
   return {}
@@ -140,33 +159,25 @@ proc check_chains {heads_tails} {
     set length 0
     set seen {}
     set blocks {}
+    set ends 0
     while {$net != "NULL"} {
-      lassign [next_on_chain $net $seen] kind inst
+      lassign [next_on_chain $net $seen $tail] kind inst
       if {$kind == ""} {
         break
       }
-      switch $kind {
-        flop {
-          incr length
-          lappend seen [$inst getName]
-          set net [[$inst findITerm QN] getNet]
-        }
-        block {
-          lappend blocks [$inst getName]
-          set net [[$inst findITerm scan_out] getNet]
-        }
-        buffer {
-          set net "NULL"
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal]} {
-              set net [$output getNet]
-            }
-          }
-        }
+      if {$kind == "tail"} {
+        set ends 1
+        break
+      }
+      if {$kind == "flop"} {
+        incr length
+        lappend seen [$inst getName]
+        set net [[$inst findITerm QN] getNet]
+      } else {
+        lappend blocks [$inst getName]
+        set net [[$inst findITerm scan_out] getNet]
       }
     }
-    set tail_term [$block findBTerm $tail]
-    set ends [expr {$tail_term != "NULL" && $net != "NULL" && [$tail_term getNet] == $net}]
     verdict $ends "chain $head to $tail, $length flops[expr {[llength $blocks] ? " and [join $blocks]" : ""}]"
     incr chained $length
   }

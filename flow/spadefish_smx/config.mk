@@ -44,7 +44,7 @@ export VERILOG_FILES = \
   $(RTL_DIR)/smx_reg_file.sv \
   $(RTL_DIR)/spadefish_smx.sv
 
-export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # Constraints for the gates
@@ -88,3 +88,16 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree builder takes the tiles' insertion delay from their views' clock tree arcs. The
+# SRAMs come off the tree before it is built and go onto its ungated leaves after, and timing
+# is repaired only once the constraints have been read again against the tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export TREE_SDC = $(TOP_FLOW_DIR)/flow.sdc
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # scan_mode is low in normal operation, so the reset synchronizers drive the resets, not their
 # test bypass from the reset pins
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is low outside shift, so every scan flop takes its functional input and every clock
+# gate follows its own enable; its timing belongs to the shift mode
+set_case_analysis 0 [get_ports scan_en]
 
 # Tile outputs
 # P is never negative, so every tile drives the sign bit of each of its eight lanes low, and the
