@@ -101,9 +101,12 @@ Architecture
      - The tile's own drop is about 0.1 to 0.2%. The top feeds 84 mW of SRAMs, about 2.9 W/mm2
        over the SRAM bands, which needs about 2.4% or more.
      - minor
-     - 2.7% for the top and 0.3% for the tile, denser M8 and M9 straps over the SRAM block, and a
-       bump model in the specification.
-     - flow run, static IR at both levels
+     - 2.7% for the top and 0.3% for the tile, denser M8 and M9 straps over the SRAM block (M9 is
+       at half pitch there, M8 not yet), and the bump model of the specification (section "Bump
+       model"): a staggered array of 16 um pads, 43.2 x 50 um per rail, that feeds M9 at 63 VDD
+       and 56 VSS points.
+     - ir check of the top's sign-off run, fed at the bump model's points (not run yet), and of
+       the tile's sign-off run (0.084%)
    * - R11
      - The top exceeds its estimate of 14,000 cells.
      - Port registers (about 2,080 flops), the skid FIFO (at least 2,080 flops), port buffers

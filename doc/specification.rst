@@ -635,15 +635,112 @@ The static IR limit is 3% per rail. The drops of the two levels add, so the limi
 2.7% for the top (bumps to the tile pins) and 0.3% for the tile (its M5 pins to its cells). The top
 gets the larger share because it carries the SRAMs. For IR analysis each ``fakeram_256x128``
 takes 5 mW and each ``fakeregfile_128x64`` 2 mW, which gives 84 mW of an estimated block total near 170 mW.
-The 80 mW of the buffers falls on four bands of 83 x 84 um, about 2.9 W/mm2, so the M8 and M9
-straps are denser over the SRAM block. The tile's own drop is estimated at 0.1 to 0.2%.
+The 80 mW of the buffers falls on four bands of 83 x 84 um, about 2.9 W/mm2, so the M9 straps are
+at half pitch over the SRAM block. The tile's own drop was measured at 0.084% on VDD and 0.078% on
+VSS, fed over its M5 pins.
 
 Bump model
 ----------
 
-The bump model of the top (bump pitch, pad size and the feed points on M9) is not derived yet,
-and the top's static drop has not been measured. The tile's drop was measured at 0.084% on VDD and
-0.078% on VSS, fed over its M5 pins.
+The top is fed from a flip-chip bump array over the die, and its IR analysis feeds each rail where
+that rail's bumps land on M9. The array is staggered. Rows are 25 um apart and alternate between
+VDD and VSS, the bumps in a row are 43.2 um apart, and every other row is shifted by half that
+pitch. Each rail therefore has a bump every 43.2 um along its rows and every 50 um up the die,
+which is what a chip with a fine-pitch array of about 50 um per rail gives the block. The four
+nearest neighbours of a bump, 33 um away, are on the other rail, which keeps the supply loops
+short. The pitch of 43.2 um in a row is twice the strap pitch, the nearest to 50 um that keeps
+every pad over straps of its own rail.
+
+The pads are 16 um square. A column sits 7.5 um east of the west edge of a regular VSS strap. Its
+pads cover that whole strap pair and, over the SRAM block, also the extra pair 10.8 um further east
+(15 um across both pairs). The rows are centred on the die height and every pad lies inside the
+die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - rows
+     - 17, at y = 18.7 + 25 j um (j = 0 to 16), VDD in even rows
+   * - bumps in a row
+     - 5, at x = 11.86 + 43.2 i um (VDD) and 33.46 + 43.2 i um (VSS), i = 0 to 4
+   * - pad
+     - 16 x 16 um
+   * - VDD bumps, feed points
+     - 45, 63
+   * - VSS bumps, feed points
+     - 40, 56
+
+A bump feeds each M9 strap of its own net whose full width passes under the pad, at the middle of
+the part under the pad. Bumps over the SRAM block cover two straps of their net and the others
+one. ``scripts/bump_sources.tcl`` lays the array out on a database with the grid and writes the
+points into the top's sign-off configuration. It stops with an error when a pad leaves the die or
+covers no strap of its net. The points follow from the die and the grid alone and are written
+again whenever either changes. Every point lies on an M9 strap of its own net in the floorplan
+database.
+
+The SRAM bands set the drop. The loads below are the ones used for IR analysis. The tile's comes
+from its own sign-off run, and the SRAMs' are assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - Load
+     - Power (mW)
+     - Area (um2)
+     - W/mm2
+   * - SRAM band, four ``fakeram_256x128``
+     - 20
+     - 84 x 84
+     - 2.8
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.4 x 33.6
+     - 7.1
+   * - ``smx_tile``
+     - 2.92
+     - 45.8 x 86.4
+     - 0.74
+
+With these figures the SRAMs and tiles come to 107 mW, or 153 mA per rail at 0.7 V. The top's own
+logic has not been measured. If it takes the rest of the 170 mW estimate, each rail carries
+243 mA, on average 5.4 mA a VDD bump and 6.1 mA a VSS bump. Over an SRAM band a bump's share of
+43.2 x 50 um draws 8.8 mA, which is where the drop peaks. A register file draws only 2.9 mA, and a
+bump of each rail lies within about 17 um of both of them.
+
+Our hand estimate of the worst drop over an SRAM band takes 0.4 ohm per square on M8 and M9, which
+the kit leaves without a value, and the kit's values below them (0.40 ohm per square on M7, 0.38
+on M6, 0.46 on M5). It adds the worst case of each part of the path, from a bump midway between
+two M8 straps down to the SRAM pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - Drop (mV)
+   * - two M9 straps from the pad to the nearest M8 straps, 10.8 um each way
+     - 6
+   * - M8 and M9 mesh across the bump's share
+     - 2 to 3
+   * - M7 straps from M8 down to the nearest M6 straps
+     - 3.4
+   * - M6 straps to the SRAMs' M5 grid
+     - 3.4
+   * - M5 grid, vias and SRAM pins
+     - 1 to 2
+   * - total, estimate
+     - 16 to 18 (2.3 to 2.6%)
+
+The budget of 2.7% (18.9 mV) is expected to hold, but by only 1 to 3 mV. The sum is pessimistic,
+since the worst cases of the parts do not fall on one point, while SRAMs that draw more than 5 mW
+would use the margin up. About 40% of the estimate lies in M7 and M6, which keep their full pitch
+over the SRAM block, and that is where the grid would be strengthened if the top misses its
+budget. The drop itself is measured by the ir check of the top's sign-off run with these feed
+points.
 
 Threshold voltage plan
 ======================

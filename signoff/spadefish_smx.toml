@@ -1,5 +1,5 @@
 # spadefish_smx: implementation side of its sign-off
-include = "signoff/spadefish_smx.limits.toml"
+include = ["signoff/spadefish_smx.limits.toml", "signoff/spadefish_smx.bumps.toml"]
 design = "designs/spadefish_smx.json"
 patience = 4
 
