@@ -56,3 +56,74 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	sed 's/^export MAX_ROUTING_LAYER = M5/export MAX_ROUTING_LAYER = M6/' flow/smx_tile/config.mk > build/fault_config.mk
 	! $(CHECK_TILE) CHECK_CONFIG=build/fault_config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
+
+# Sign-off of both levels, the project's own checks and the hand-off views
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing scan-shift vt-mix handoff
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-tile: | $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views/smx_tile_slow.lib
+	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/smx_tile 2>&1 \
+	  | tee build/signoff/smx_tile.log; \
+	status=$${PIPESTATUS[0]}; \
+	python3 scripts/record_signoff.py smx_tile build/signoff/smx_tile/report.json runs/signoff.csv; \
+	exit $$status
+
+signoff-top: | $(TOP_RESULTS)/6_final.odb
+	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --out build/signoff/spadefish_smx 2>&1 \
+	  | tee build/signoff/spadefish_smx.log; \
+	status=$${PIPESTATUS[0]}; \
+	python3 scripts/record_signoff.py spadefish_smx build/signoff/spadefish_smx/report.json runs/signoff.csv; \
+	exit $$status
+
+# Flat timing of the top with the tiles' own netlists and parasitics
+flat-timing:
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
+	      > build/signoff/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep "^flat " build/signoff/flat_$${mode}_$$corner.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Scan shift through every chain of both levels, and once through a tile chain with a skipped
+# flop, which must fail
+scan-shift:
+	tests/scan/run.sh smx_tile $(TILE_RESULTS)/6_final.v
+	tests/scan/run.sh spadefish_smx $(TOP_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.v
+	! tests/scan/run.sh --fault smx_tile $(TILE_RESULTS)/6_final.v \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with a skipped flop the shift gave \1 passes and \2 failures/'
+
+# Share of SLVT and RVT cells at each level
+vt-mix:
+	failed=0; \
+	VT_LEVEL=smx_tile VT_ODB=$(TILE_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	VT_LEVEL=spadefish_smx VT_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	exit $$failed
+
+# Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
+HANDOFF = build/handoff
+
+handoff: | $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(HANDOFF); \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/spadefish_smx.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/spadefish_smx.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/spadefish_smx.spef
+	cp flow/spadefish_smx/func.sdc $(HANDOFF)/spadefish_smx_func.sdc
+	cp flow/spadefish_smx/shift.sdc $(HANDOFF)/spadefish_smx_shift.sdc
+	ls -l $(HANDOFF)

@@ -585,11 +585,15 @@ on M8 and M9, joined to the tiles' M5 through M6 and M7 straps.
 Clocking
 ========
 
-``clk`` enters on the north edge above the central channel and runs down the channel as a spine.
-Branches in the channels between tile rows feed the tiles, the SRAM bands and the west strip. Each
-tile has its own clock tree behind its clock pin, and the top balances to the tile's insertion
-delay. The SRAM clock pins are sinks of the same tree as the registers around them, so the read
-control at edge 0 and the tile input at edge 1 see the macro clock like any other register. Both
+``clk`` enters on the north edge above the central channel, and the top's tree is built for its
+registers and clock gates alone. The macro clock pins are taken off the net before the tree is
+built, because the tree builder would otherwise put the SRAMs, the tiles and the clock gates on one
+macro tree. Afterwards each macro pin is hung on the node of the ungated tree whose arrival comes
+nearest its target, with 2 ps charged for each micron of unbuffered wire. The target of an SRAM pin
+is the median arrival at the registers, so the read control at edge 0 and the tile input at edge 1
+see the macro clock like any other register. Each tile has its own tree behind its clock pin, whose
+delay its view gives as clock tree arcs (149 to 218 ps at the slow corner), so the target of a tile
+pin is the registers' median less the mean of those arcs. Both
 clock pins of a ``fakeregfile_128x64`` (``rclk`` and ``wclk``) are on ``clk``. The port registers
 on the west strip are balanced to within a few tens of picoseconds of their mean arrival, which is
 the reference for the port budgets.
@@ -795,6 +799,11 @@ domains. Chains 0 to 7 are ``clk`` chains, and chain i runs through a segment of
 through the chain of ``u_tile`` i. Chain 8 holds the ``reg_clk`` flops. ``scan_in`` and
 ``scan_out`` are therefore 9 bits wide. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
 unread, and the chains are swapped and stitched by location after synthesis.
+
+Outside shift, ``scan_en`` is held low, so the functional constraints hold it at 0 by case analysis
+and its paths are timed in ``shift`` only, where the port has half of the 10 ns period. The flow's
+own constraints leave it free, with its setup counted from the clock edge, so that the shift paths
+behind it still get hold repair.
 
 ASAP7 scan flops have no asynchronous reset, which is why the flops behind the synchronizers have
 a synchronous reset or none. The synchronizer flops themselves keep their asynchronous reset, stay

@@ -136,3 +136,6 @@ $(TILE_RESULTS)/6_final.odb: | $(TILE_RESULTS)/5_route.odb
 
 tile-clean:
 	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/views
+
+$(TILE_WORK)/views/smx_tile_slow.lib: | $(TILE_RESULTS)/6_final.odb
+	$(tile_views)

@@ -48,7 +48,39 @@ define top_place
 	test -s $(TOP_WORK)/reports/spadefish_smx_place.png
 endef
 
-.PHONY: top-synth top-floorplan top-place
+# Clock tree, with its latency and skew on record
+define top_cts
+	$(TOP_FLOW) do-cts
+	$(call top_gate,4_cts,sdc setup chains placement supply,1)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_4_cts REPORT_STAGE=4_cts
+endef
+
+# Detailed routing is pinned to its own thread count, so that it repeats.
+TOP_ROUTE_CORES = 8
+
+define top_route
+	$(TOP_FLOW) do-5_1_grt
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_gate,5_route,sdc setup chains placement,1)
+endef
+
+define top_finish
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	$(call top_gate,6_final,sdc setup chains placement supply,1)
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_6_final REPORT_STAGE=6_final
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/routed_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_6_final REPORT_STAGE=6_final
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_WORK)/reports/spadefish_smx.png -rd width=600 \
+	  -r $(TOP_PROJECT)/flow/common/layout_image.py
+endef
+
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-finish
+
+top: top-place top-cts top-route top-finish
 
 top-synth:
 	$(top_synth)
@@ -59,8 +91,30 @@ top-floorplan: | $(TOP_RESULTS)/1_synth.odb
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
 	$(top_place)
 
-$(TOP_RESULTS)/1_synth.odb:
+# The top reads the tile's routed views
+$(TOP_RESULTS)/1_synth.odb: | $(TOP_PROJECT)/build/smx_tile/views/smx_tile_slow.lib
 	$(top_synth)
 
 $(TOP_RESULTS)/2_floorplan.odb: | $(TOP_RESULTS)/1_synth.odb
 	$(top_floorplan)
+
+top-cts: | $(TOP_RESULTS)/3_place.odb
+	$(top_cts)
+
+top-route: | $(TOP_RESULTS)/4_cts.odb
+	$(top_route)
+
+top-finish: | $(TOP_RESULTS)/5_route.odb
+	$(top_finish)
+
+$(TOP_RESULTS)/3_place.odb: | $(TOP_RESULTS)/2_floorplan.odb
+	$(top_place)
+
+$(TOP_RESULTS)/4_cts.odb: | $(TOP_RESULTS)/3_place.odb
+	$(top_cts)
+
+$(TOP_RESULTS)/5_route.odb: | $(TOP_RESULTS)/4_cts.odb
+	$(top_route)
+
+$(TOP_RESULTS)/6_final.odb: | $(TOP_RESULTS)/5_route.odb
+	$(top_finish)

@@ -12,7 +12,7 @@ for {set i 0} {$i < 8} {incr i} {
   set port [scan_term "scan_out\[$i\]"]
   stitch_tail $port $net
 
-  set buffer [odb::dbInst_create $block $buffer_master tile${i}_scan_out]
+  set buffer [odb::dbInst_create $block $buffer_master tile${i}_scan_out_buffer]
   lassign [$tile_out getAvgXY] - x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -1,0 +1,156 @@
+# After the clock tree
+
+set block [ord::get_db_block]
+
+# Ungated nodes of the tree
+# A node is a net that a tree buffer drives; it is ungated when the buffers above it lead back
+# to the clk port without a clock gate.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Clock arrivals on the built tree, at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+set ::nodes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {![reaches_port $net clk]} {
+    continue
+  }
+  set driver_name "[string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]"
+  lappend ::nodes [list $net [arrival $driver_name] {*}[[$driver getInst] getLocation]]
+}
+puts "Ungated nodes of the clk tree: [llength $::nodes]"
+if {[llength $::nodes] == 0} {
+  error "no ungated node of the clk tree found for the macro clock pins"
+}
+
+set arrivals [lsort -real [lmap pin [all_registers -clock clk -clock_pins] {get_property $pin arrival_max_rise}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# Macro pin onto a tree node through a buffer of its own
+# An SRAM clock pin loads 25 fF, which on a leaf of the tree slowed the leaf's other sinks and
+# spread the registers' arrivals, so each macro pin gets a buffer beside it. The node is the one
+# whose arrival comes nearest the target less the buffer's delay, counting 2 ps a micron of the
+# unbuffered wire to the buffer, so that the buffer stays near its node.
+set ::macro_buffer_delay 25.0
+set ::macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+
+proc hang {pin_entries target} {
+  global nodes
+  set block [ord::get_db_block]
+  foreach entry $pin_entries {
+    lassign $entry inst_name pin_name old_net
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost 0
+    foreach node $::nodes {
+      lassign $node net node_arrival node_x node_y
+      set microns [expr {(abs($node_x - $x) + abs($node_y - $y)) / 1000.0}]
+      set cost [expr {abs($node_arrival + $::macro_buffer_delay - $target) + 2.0 * $microns}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $node
+        set best_cost $cost
+      }
+    }
+    lassign $best net node_arrival node_x node_y
+
+    set name "clkbuf_macro_[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]_$pin_name"
+    set buffer [odb::dbInst_create $block $::macro_buffer_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set pin_net [odb::dbNet_create $block $name]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    puts [format "%s/%s by %s on %s, arrival %.1f ps, target %.1f ps, %.1f um away" $inst_name $pin_name \
+      $name [$net getName] $node_arrival $target [expr {(abs($node_x - $x) + abs($node_y - $y)) / 1000.0}]]
+  }
+}
+
+# SRAM clock pins with the registers
+# An SRAM is a sink like the registers around it, so its pins aim at the registers' median.
+hang $::sram_clock_pins $median
+
+# Tile clock pins ahead of the registers
+# Each tile's own tree takes the clock tree arc of the tile's view (149 to 218 ps at the slow
+# corner), so a tile pin aims at the registers' median less that delay.
+set slow_view [lsearch -inline $::env(ADDITIONAL_SLOW_LIBS) *smx_tile*]
+set view [read [open $slow_view]]
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_min]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> tile_max]} {
+  error "no clock tree arcs in $slow_view"
+}
+set target [expr {$median - ($tile_min + $tile_max) / 2.0}]
+puts [format "Register clock arrivals %.1f to %.1f ps, median %.1f; tile insertion %.1f to %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $median $tile_min $tile_max]
+hang $::tile_clock_pins $target
+
+# Buffers into rows and onto the supplies
+detailed_placement
+global_connect
+
+# Timing repair against the tree
+# Port budgets count from the tree's mean arrival, so the constraints are read again now that
+# the tree stands. The SRAM inputs need about 50 ps of hold at every corner, more than plain
+# buffers give at a reasonable count, so the hold delay cells, which the platform bars, are
+# freed for this repair, and the buffer count may reach half the instance count.
+set ::clock_tree_built 1
+read_sdc $::env(TREE_SDC)
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -max_buffer_percent 50
+
+detailed_placement
+check_placement -verbose
+
+# Tree and repair buffers join the supplies
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
