@@ -72,6 +72,7 @@ signoff:
 	echo "make signoff: every step passed"
 
 signoff-tile: | $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views/smx_tile_slow.lib
+	mkdir -p build/signoff
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/smx_tile 2>&1 \
 	  | tee build/signoff/smx_tile.log; \
 	status=$${PIPESTATUS[0]}; \
@@ -79,6 +80,7 @@ signoff-tile: | $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views/smx_tile_slow.lib
 	exit $$status
 
 signoff-top: | $(TOP_RESULTS)/6_final.odb
+	mkdir -p build/signoff
 	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --out build/signoff/spadefish_smx 2>&1 \
 	  | tee build/signoff/spadefish_smx.log; \
 	status=$${PIPESTATUS[0]}; \
@@ -87,6 +89,7 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 
 # Flat timing of the top with the tiles' own netlists and parasitics
 flat-timing:
+	mkdir -p build/signoff
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
