@@ -58,14 +58,21 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
 
 # Sign-off of both levels, the project's own checks and the hand-off views
-# Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing scan-shift vt-mix handoff
+# Every step runs, and the target fails at the end if any of them failed. The tile's sign-off
+# runs beside the top's flow, which needs only the tile's views.
+SIGNOFF_STEPS = signoff-tile signoff-top flat-timing scan-shift vt-mix leakage handoff
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS) leakage-fault
 
 signoff:
+	mkdir -p build/signoff
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) --no-print-directory $(TILE_WORK)/views/smx_tile_slow.lib || failed="$$failed tile"; \
+	$(MAKE) --no-print-directory signoff-tile > build/signoff/signoff-tile.out 2>&1 & tile_job=$$!; \
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb || failed="$$failed top"; \
+	wait $$tile_job || failed="$$failed signoff-tile"; \
+	cat build/signoff/signoff-tile.out; \
+	for step in $(filter-out signoff-tile,$(SIGNOFF_STEPS)); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
@@ -114,6 +121,25 @@ vt-mix:
 	VT_LEVEL=smx_tile VT_ODB=$(TILE_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
 	VT_LEVEL=spadefish_smx VT_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
 	exit $$failed
+
+# TT leakage of each level; the top counts the SRAM models and the tile's typical view.
+# The fault run hands the script a database that does not exist, which must fail.
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LEAK_TOP_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib \
+  $(TILE_WORK)/views/smx_tile_typical.lib
+
+leakage: leakage-fault
+	mkdir -p build/signoff
+	failed=0; \
+	LEAK_LEVEL=smx_tile LEAK_ODB=$(TILE_RESULTS)/6_final.odb \
+	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_smx_tile.log || failed=1; \
+	LEAK_LEVEL=spadefish_smx LEAK_ODB=$(TOP_RESULTS)/6_final.odb LEAK_MACRO_LIBS="$(LEAK_TOP_LIBS)" \
+	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_spadefish_smx.log || failed=1; \
+	exit $$failed
+
+leakage-fault:
+	! LEAK_LEVEL=smx_tile LEAK_ODB=build/no_such.odb openroad -exit -no_init -no_splash scripts/leakage.tcl \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on a missing database the check gave \1 passes and \2 failures/'
 
 # Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 HANDOFF = build/handoff

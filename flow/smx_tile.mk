@@ -53,7 +53,7 @@ define tile_cts
 endef
 
 # Detailed routing is pinned to its own thread count, so that it repeats.
-TILE_ROUTE_CORES = 8
+TILE_ROUTE_CORES = 12
 
 define tile_route
 	$(TILE_FLOW) do-5_1_grt

@@ -57,7 +57,7 @@ define top_cts
 endef
 
 # Detailed routing is pinned to its own thread count, so that it repeats.
-TOP_ROUTE_CORES = 8
+TOP_ROUTE_CORES = 14
 
 define top_route
 	$(TOP_FLOW) do-5_1_grt

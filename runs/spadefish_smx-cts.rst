@@ -1,0 +1,96 @@
+================================
+spadefish_smx clock tree, pass 1
+================================
+
+The top's clock tree was built on top-place-4 with ``make top-cts``. Every trial below ran on a
+placement of the same floorplan. Figures are at the slow corner with placement parasitics and
+clock wires estimated on M5, read by our own scripts after the tree (``arrival_max_rise`` on every
+register clock pin of ``clk``).
+
+Trials
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tree
+     - Register arrivals (ps)
+     - Hold misses before repair
+     - Outcome
+   * - stock tree, tiles and SRAMs on the tree builder's macro tree (top-place-3)
+     - 436 to 790, median 700
+     - 7,992, worst -213 ps
+     - hold repair stopped at 9,709 buffers (RSZ-0060)
+   * - SRAMs hung straight on register-tree leaves, tiles by their clock tree arcs
+     - 508 to 676
+     - 7,530, worst -210 ps
+     - hold repair stopped at the buffer limit again; two SRAM pins (50 fF) on one leaf gave
+       slews of 145 to 210 ps
+   * - every macro pin on a buffer of its own (``cts_pre.tcl``, ``cts_post.tcl``)
+     - 448 to 675, median 562
+     - 3,881, worst -151 ps
+     - adopted
+   * - the same with clustering of 20 sinks and 40 um, with 30 and 60 um and level balancing, with
+       a buffer every 40, 50 or 80 um, and without sink clustering
+     - spreads of 240 to 280 ps
+     - 3,999 to 5,425
+     - no better; not adopted
+   * - tiles left on the tree builder's macro tree with their insertion delay
+     - 444 to 849, tiles 444 to 480 at their pins
+     - 5,515
+     - no better; not adopted
+
+In the adopted tree 110 clock gates and 94 ungated flops are the sinks of the top-level tree, and
+the tree builder gives each gate an early clock to make up for its own subtree (from 374 ps for the
+297 flops of the statistics capture to 631 ps for gates of two flops). The misses before repair
+were 2,300 SRAM data and address inputs (the SRAMs need about 80 ps of hold), 1,900 scan links
+between flops of different gates, and 1,200 data inputs, most of them the score port's, whose
+registers are clocked up to 150 ps after the mean arrival that the port budget counts from.
+
+top-cts-1
+=========
+
+``make top-cts`` on top-place-4 took 601 s on 4 threads. The hook's own lines::
+
+    Clock pins taken off the tree: 20 of SRAMs, 8 of tiles
+    Ungated nodes of the clk tree: 183
+    Register clock arrivals 520.5 to 800.6 ps, median 598.9; tile insertion 149.3 to 195.4 ps
+    u_tile6/clk by clkbuf_macro_u_tile6_clk on delaynet_8_clk, arrival 400.8 ps, target 426.5 ps, 132.7 um away
+
+Repair then inserted 8,241 hold buffers (hold delay cells included) and reached a hold slack of
++5.8 ps; setup could not be repaired (worst -178 ps in the flow's constraints). Our clock report
+(``clock_4_cts.txt``) reads a latency of 437 to 803 ps (skew 365 ps) over 8,439 register clock
+pins, with 2,079 tree buffers and 110 clock gates.
+
+The functional constraints, read on the tree with propagated clocks, give these worst setup
+endpoints:
+
+::
+
+    worst slack max -237.38
+    tns max -1856.46
+    u_core_reset_reg_sync.stages[1]_reg/RESETN  1131.92 1369.30 -237.38 (VIOLATED)
+    scan_out[4] (output)                        1178.95 1346.13 -167.18 (VIOLATED)
+    u_p_output.g_bank[0].u_gate.u_icg/ENA       1487.24 1636.29 -149.05 (VIOLATED)
+    u_p_output.read_pointer[2]_reg/D            1647.00 1693.43  -46.43 (VIOLATED)
+    p_valid (output)                            1014.45 1044.16  -29.71 (VIOLATED)
+
+Diagnosis
+=========
+
+- The output bank's clock gates take ``p_ready`` at their own clock pins, which the tree clocks
+  about 230 ps ahead of the registers' mean arrival, so ``p_ready``'s 391 ps after its 720 ps input
+  budget shrink to about 160 ps. This is the known risk of the ``p_ready`` path, made worse by the
+  early gates.
+- The reset crossing into ``reg_clk`` (``u_core_reset_reg_sync``) counts the port's input delay from
+  the registers' mean arrival (about 680 ps on this tree), so the bound of 1111 ps in the crossing
+  constraint now includes that latency.
+- ``scan_out[4]`` carries the tail of tile 4's chain across the die to the north edge; in ``func``
+  it has the 50% output budget.
+- The tiles' clock buffers sit at the tile pins, up to 133 um of unbuffered wire from their node,
+  and arrive 100 to 200 ps later than aimed. A buffer next to its node, driving the long wire,
+  would keep the node fast and the tile on target.
+
+The tree is kept for this first pass to routing, GDS and sign-off. The misses stand in
+``tb/pending``.
