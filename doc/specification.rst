@@ -588,8 +588,11 @@ Clocking
 ``clk`` enters on the north edge above the central channel, and the top's tree is built for its
 registers and clock gates alone. The macro clock pins are taken off the net before the tree is
 built, because the tree builder would otherwise put the SRAMs, the tiles and the clock gates on one
-macro tree. Afterwards each macro pin is hung on the node of the ungated tree whose arrival comes
-nearest its target, with 2 ps charged for each micron of unbuffered wire. The target of an SRAM pin
+macro tree. Afterwards each macro pin is hung, through a BUFx8 of its own, on the node of the
+ungated tree whose arrival comes nearest its target. An SRAM's buffer stands at its pin, with 2 ps
+charged for each micron of unbuffered wire back to the node. A tile's buffer stands at its node
+and drives the wire to the tile pin, counted at 0.3 ps a micron, since a tile pin can lie over
+100 um from every node that suits it. The target of an SRAM pin
 is the median arrival at the registers, so the read control at edge 0 and the tile input at edge 1
 see the macro clock like any other register. Each tile has its own tree behind its clock pin, whose
 delay its view gives as clock tree arcs (149 to 218 ps at the slow corner), so the target of a tile
@@ -600,6 +603,12 @@ the reference for the port budgets.
 
 ``reg_clk`` is a small tree at the north end for the register port. It meets ``clk`` only through
 two-flop synchronizers (``smx_sync``).
+
+``rst_n`` has no port register: it goes only to the asynchronous pins of the two reset
+synchronizers, one on ``clk`` and one on ``reg_clk``. Its budget of half a core period therefore
+counts from the ``clk`` port and not from the registers' mean arrival. Counted from the mean arrival,
+which was about 680 ps in the first clock tree (top-cts-1), the path into the ``reg_clk``
+synchronizer could not meet the one-core-period bound on crossings (it missed by 237 ps).
 
 Every pipeline register is clock-gated by its stage enable through ``smx_clock_gate`` (ICGx1, test
 enable on ``scan_en``). The clock uncertainty is 35 ps for setup and 8 ps for hold. Setup is checked

@@ -71,13 +71,17 @@ set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 
 # Macro pin onto a tree node through a buffer of its own
 # An SRAM clock pin loads 25 fF, which on a leaf of the tree slowed the leaf's other sinks and
-# spread the registers' arrivals, so each macro pin gets a buffer beside it. The node is the one
-# whose arrival comes nearest the target less the buffer's delay, counting 2 ps a micron of the
-# unbuffered wire to the buffer, so that the buffer stays near its node.
+# spread the registers' arrivals, so each macro pin gets a buffer. An SRAM's buffer stands beside
+# its pin, and its node is the one whose arrival comes nearest the target less the buffer's delay,
+# counting 2 ps a micron of the unbuffered wire to the buffer, so that the buffer stays near its
+# node. A tile pin can lie over 100 um from every node whose arrival suits it: with the buffer at
+# the pin, that wire hung unbuffered on the node and the tiles came 100 to 200 ps later than
+# aimed (top-cts-1). A tile's buffer therefore stands at its node and drives the wire, counted at
+# 0.3 ps a micron (BUFx8 into M5), with another 0.3 ps a micron of cost for the wire's length.
 set ::macro_buffer_delay 25.0
 set ::macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
-proc hang {pin_entries target} {
+proc hang {pin_entries target at_node} {
   global nodes
   set block [ord::get_db_block]
   foreach entry $pin_entries {
@@ -89,7 +93,12 @@ proc hang {pin_entries target} {
     foreach node $::nodes {
       lassign $node net node_arrival node_x node_y
       set microns [expr {(abs($node_x - $x) + abs($node_y - $y)) / 1000.0}]
-      set cost [expr {abs($node_arrival + $::macro_buffer_delay - $target) + 2.0 * $microns}]
+      if {$at_node} {
+        set cost [expr {abs($node_arrival + $::macro_buffer_delay + 0.3 * $microns - $target) \
+          + 0.3 * $microns}]
+      } else {
+        set cost [expr {abs($node_arrival + $::macro_buffer_delay - $target) + 2.0 * $microns}]
+      }
       if {$best eq "" || $cost < $best_cost} {
         set best $node
         set best_cost $cost
@@ -99,7 +108,11 @@ proc hang {pin_entries target} {
 
     set name "clkbuf_macro_[string map {/ _ . _ [ _ ] _ \\ {}} $inst_name]_$pin_name"
     set buffer [odb::dbInst_create $block $::macro_buffer_master $name]
-    $buffer setLocation $x $y
+    if {$at_node} {
+      $buffer setLocation $node_x $node_y
+    } else {
+      $buffer setLocation $x $y
+    }
     $buffer setPlacementStatus PLACED
     set pin_net [odb::dbNet_create $block $name]
     $pin_net setSigType CLOCK
@@ -113,7 +126,7 @@ proc hang {pin_entries target} {
 
 # SRAM clock pins with the registers
 # An SRAM is a sink like the registers around it, so its pins aim at the registers' median.
-hang $::sram_clock_pins $median
+hang $::sram_clock_pins $median 0
 
 # Tile clock pins ahead of the registers
 # Each tile's own tree takes the clock tree arc of the tile's view (149 to 218 ps at the slow
@@ -127,7 +140,7 @@ if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)
 set target [expr {$median - ($tile_min + $tile_max) / 2.0}]
 puts [format "Register clock arrivals %.1f to %.1f ps, median %.1f; tile insertion %.1f to %.1f ps" \
   [lindex $arrivals 0] [lindex $arrivals end] $median $tile_min $tile_max]
-hang $::tile_clock_pins $target
+hang $::tile_clock_pins $target 1
 
 # Buffers into rows and onto the supplies
 detailed_placement
