@@ -58,6 +58,7 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
 
 # Sign-off of both levels, the project's own checks and the hand-off views
+# Each level's run records its figures in runs/signoff.csv (--record), which is then committed.
 # Every step runs, and the target fails at the end if any of them failed. The tile's sign-off
 # runs beside the top's flow, which needs only the tile's views.
 SIGNOFF_STEPS = signoff-tile signoff-top flat-timing scan-shift vt-mix leakage handoff
@@ -80,19 +81,15 @@ signoff:
 
 signoff-tile: | $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views/smx_tile_slow.lib
 	mkdir -p build/signoff
-	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/smx_tile 2>&1 \
+	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --record --out build/signoff/smx_tile 2>&1 \
 	  | tee build/signoff/smx_tile.log; \
-	status=$${PIPESTATUS[0]}; \
-	python3 scripts/record_signoff.py smx_tile build/signoff/smx_tile/report.json runs/signoff.csv; \
-	exit $$status
+	exit $${PIPESTATUS[0]}
 
 signoff-top: | $(TOP_RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --out build/signoff/spadefish_smx 2>&1 \
+	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --record --out build/signoff/spadefish_smx 2>&1 \
 	  | tee build/signoff/spadefish_smx.log; \
-	status=$${PIPESTATUS[0]}; \
-	python3 scripts/record_signoff.py spadefish_smx build/signoff/spadefish_smx/report.json runs/signoff.csv; \
-	exit $$status
+	exit $${PIPESTATUS[0]}
 
 # Flat timing of the top with the tiles' own netlists and parasitics
 flat-timing:
