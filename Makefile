@@ -11,13 +11,22 @@ SIGNOFF_CORES ?= 8
 include flow/smx_tile.mk
 include flow/spadefish_smx.mk
 
-.PHONY: check model-test function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
+.PHONY: check model-test reset-x reset-x-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
+
+# Four-state simulation in Icarus: no control output is unknown after either reset. With a
+# planted fault that leaves p_valid unknown the same check must fail.
+reset-x:
+	tests/reset_x/run.sh
+
+reset-x-fault:
+	! tests/reset_x/run.sh --fault \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with the planted fault the check gave \1 passes and \2 failures/'
 
 function-tile:
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/smx_tile.function
