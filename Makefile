@@ -111,6 +111,8 @@ flat-timing:
 	    grep "^flat " build/signoff/flat_$${mode}_$$corner.log || failed=1; \
 	  done; \
 	done; \
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TILE_RUN=build/signoff/no_such_run sta -no_splash -exit scripts/flat_timing.tcl \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/without the tile run flat timing gave \1 passes and \2 failures/'; \
 	exit $$failed
 
 # Scan shift through every chain of both levels, and once through a tile chain with a skipped

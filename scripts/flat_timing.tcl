@@ -4,8 +4,12 @@
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+# FLAT_TILE_RUN may name another tile run; the fault run in the Makefile names a missing one.
 set top_run build/signoff/spadefish_smx
 set tile_run build/signoff/smx_tile
+if {[info exists ::env(FLAT_TILE_RUN)]} {
+  set tile_run $::env(FLAT_TILE_RUN)
+}
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 proc need {path} {
