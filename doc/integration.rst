@@ -10,7 +10,10 @@ are specified in the Interface document, and the design itself in the Specificat
 Views
 =====
 
-The Makefile builds the hand-off views of the top level from a clean checkout (``make views``).
+The Makefile builds the hand-off views of the top level into ``build/handoff`` (``make handoff``),
+once the top is routed; ``make signoff`` builds them from a clean checkout with everything else.
+Each Liberty corner is written in a session of its own, from the constraints without the port
+drivers.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +34,14 @@ The Makefile builds the hand-off views of the top level from a clean checkout (`
    * - SDC
      - the constraints of both modes, ``func`` and ``shift``
 
-The Vt mix of each level and the TT leakage before and after the recovery ECO are reported with
-the views.
+The Vt mix of each level (``make vt-mix``) and the TT leakage (``make leakage``) are reported by
+the project's own scripts. The leakage recovery ECO is not written yet.
 
 Outline and pins
 ================
 
-The macro is a 2:1 rectangle of about 232 x 464 um, a first estimate that the routed database
-replaces. The score, P and statistics ports are on the west edge on M4 and M6, each band of
+The macro is a 2:1 rectangle of 218.7 x 437.4 um (95,659 um2), the die that the floorplan at the
+specified utilization gives and that the RTL freeze records. The score, P and statistics ports are on the west edge on M4 and M6, each band of
 score and P bits at the height of the tiles it serves, with ``p_ready`` at the middle of the P
 bits. The register port, the clocks, the resets and the scan ports are on the north edge. The
 macro uses M1 to M7 for signals. M8 and M9 carry its power grid, and the chip's grid connects to
