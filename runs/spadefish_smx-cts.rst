@@ -94,3 +94,54 @@ Diagnosis
 
 The tree is kept for this first pass to routing, GDS and sign-off. The misses stand in
 ``tb/pending``.
+
+top-cts-2
+=========
+
+This tree was built by ``make signoff`` on a fresh placement of the same commit's floorplan
+(placed WNS -0.96 ps, as in top-place-4), with two changes from top-cts-1. Each tile's clock
+buffer now stands at its tree node and drives the wire to the tile pin, and ``rst_n``'s budget
+counts from the ``clk`` port, since it has no port register. The step took 426 s on 4 threads.
+
+::
+
+    u_tile1/clk by clkbuf_macro_u_tile1_clk on clknet_leaf_19_clk, arrival 397.3 ps, target 426.5 ps, 18.8 um away
+    u_tile4/clk by clkbuf_macro_u_tile4_clk on delaynet_51_clk, arrival 331.3 ps, target 426.5 ps, 239.9 um away
+    [INFO RSZ-0032] Inserted 4278 hold buffers.
+
+The tile pins are now clocked 431 to 540 ps, 4 to 113 ps after their target, where top-cts-1 had
+them 100 to 200 ps late. The wire from a node to a tile pin costs about 0.77 ps a micron, not the
+0.3 ps that the hook counts, so the two tiles with the longest wires (tile 0 at 181 um, tile 4 at
+240 um) are still the latest. Our timing probe on ``4_cts.odb`` (functional constraints,
+propagated clocks, placement parasitics, slow corner) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-1
+     - top-cts-2
+   * - hold buffers from repair
+     - 8,241
+     - 4,278
+   * - register and macro clock latency (ps)
+     - 437 to 803
+     - 437 to 804
+   * - worst setup, functional (ps)
+     - -237.4
+     - -156.5
+   * - setup TNS, functional (ps)
+     - -1,856
+     - -363
+   * - ``rst_n`` into the ``reg_clk`` reset synchronizer (ps)
+     - -237.4
+     - +283.9
+   * - worst hold (ps)
+     - +5.8
+     - +10.5
+
+The setup misses left are ``scan_out[4]`` (-156.5 ps) and ``scan_out[0]`` (-36.0 ps), whose
+tails cross the die to the north edge, the output bank's clock gates on ``p_ready`` (-40.0 ps at
+worst, four gates) and ``p_valid`` (-35.9 ps). The spread of the register arrivals is unchanged,
+since the tree below the nodes is the stock one. The hook's 0.3 ps a micron should be raised
+to about 0.75 in the next pass.
