@@ -6,6 +6,8 @@ export FLOW_HOME
 NUM_CORES ?= 4
 export NUM_CORES
 SIGNOFF_CORES ?= 8
+# The top's full run has the machine to itself
+SIGNOFF_TOP_CORES ?= 14
 .DEFAULT_GOAL := check
 
 include flow/smx_tile.mk
@@ -96,7 +98,7 @@ signoff-tile: | $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views/smx_tile_slow.lib
 
 signoff-top: | $(TOP_RESULTS)/6_final.odb
 	mkdir -p build/signoff
-	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_CORES) --record --out build/signoff/spadefish_smx 2>&1 \
+	signoff run signoff/spadefish_smx.toml -j $(SIGNOFF_TOP_CORES) --record --out build/signoff/spadefish_smx 2>&1 \
 	  | tee build/signoff/spadefish_smx.log; \
 	exit $${PIPESTATUS[0]}
 
