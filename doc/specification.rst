@@ -582,6 +582,32 @@ share its 118 um, about 0.23 um per pin. The register port and scan pins are on 
 Tiles route on M1 to M5 and have their power pins on M5. The top routes M1 to M7 and carries power
 on M8 and M9, joined to the tiles' M5 through M6 and M7 straps.
 
+Outlines at RTL freeze
+----------------------
+
+The first synthesis gave the tile 2,182 um2 of cells (18,118 cells, fewer than estimated), so at
+58% the tile came out smaller than the estimate above. The floorplan scripts derive both outlines
+from that area, and they are fixed at the RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core area (um2)
+   * - ``smx_tile``
+     - 45.792 x 86.400
+     - 3,956.4
+     - 3,712.0
+   * - ``spadefish_smx``
+     - 218.7 x 437.4
+     - 95,659
+     - set by the macros and channels
+
+The tile's cells fill 58.8% of its core at the floorplan.
+
 Clocking
 ========
 

@@ -67,7 +67,9 @@ define top_route
 endef
 
 define top_finish
-	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(TOP_FLOW) do-6_report elapsed
 	$(TOP_FLOW) do-gds
 	$(call top_gate,6_final,sdc setup chains placement supply,1)
 	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/clock_report.tcl \

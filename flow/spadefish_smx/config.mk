@@ -21,6 +21,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/smx_tile/results/asap7/smx_tile/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis, with the tile as a black box from its Liberty view

@@ -114,7 +114,7 @@ proc hang {pin_entries target at_node} {
       $buffer setLocation $x $y
     }
     $buffer setPlacementStatus PLACED
-    set pin_net [odb::dbNet_create $block $name]
+    set pin_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
     $pin_net setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pin_net
