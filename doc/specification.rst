@@ -630,11 +630,11 @@ the reference for the port budgets.
 ``reg_clk`` is a small tree at the north end for the register port. It meets ``clk`` only through
 two-flop synchronizers (``smx_sync``).
 
-``rst_n`` has no port register: it goes only to the asynchronous pins of the two reset
-synchronizers, one on ``clk`` and one on ``reg_clk``. Its budget of half a core period therefore
-counts from the ``clk`` port and not from the registers' mean arrival. Counted from the mean arrival,
-which was about 680 ps in the first clock tree (top-cts-1), the path into the ``reg_clk``
-synchronizer could not meet the one-core-period bound on crossings (it missed by 237 ps).
+``rst_n`` has no port register. It goes only to the asynchronous pins of the two reset
+synchronizers, one on ``clk`` and one on ``reg_clk``, and like every port its budget of half a
+core period counts from the registers' mean arrival. The path into the ``reg_clk`` synchronizer
+also falls under the one-core-period bound on crossings, and from the mean arrival (about 530 to
+680 ps at SS) that bound leaves it too little time. This is open.
 
 Every pipeline register is clock-gated by its stage enable through ``smx_clock_gate`` (ICGx1, test
 enable on ``scan_en``). The clock uncertainty is 35 ps for setup and 8 ps for hold. Setup is checked

@@ -70,14 +70,9 @@ set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Resets and scan, half a period
-set core_side [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_side [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 555.5 $core_side
 set_input_delay {*}$core -min 0 $core_side
-# rst_n has no port register, only the asynchronous pins of the two reset synchronizers, so its
-# budget counts from the clk port. From the registers' mean arrival (about 680 ps) its path into
-# the reg_clk synchronizer could not meet the crossing bound of one core period below.
-set_input_delay -clock clk -max 555.5 [get_ports rst_n]
-set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_input_delay {*}$register -max 2000 [get_ports {reg_rst_n scan_in[8]}]
 set_input_delay {*}$register -min 0 [get_ports {reg_rst_n scan_in[8]}]
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

@@ -79,7 +79,7 @@ fi
 verilator --binary --timing -j 4 --top-module scan_tb --Mdir "$work/obj" -Wno-fatal -Wno-lint -Wno-style \
   -fno-dfg --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "${hierarchy[@]}" \
   "$work/scan_tb.sv" "$simulated" ${tile:+"$tile"} "$work/cells.v" "${models[@]}" > "$work/verilator.log" 2>&1 \
-  || { grep -m 5 '%Error' "$work/verilator.log" || true; echo "Verilator failed"; exit 1; }
+  || { grep -m 10 -i -E 'error|killed' "$work/verilator.log" || true; echo "Verilator failed"; exit 1; }
 
 # Shift
 (cd "$work" && ./obj/Vscan_tb > simulation.log 2>&1) \
