@@ -74,6 +74,33 @@ Areas are cell area over die area.
      - n/a
      - n/a
      - 60,066 / 95,659 (macros included)
+   * - tile-route-3 (signoff-1)
+     - smx_tile
+     - GDS, sign-off PASS
+     - +54.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,517 / 3,956
+   * - top-cts-2 (signoff-1)
+     - spadefish_smx
+     - clock tree
+     - -156.5 (probe)
+     - -363 (probe)
+     - +10.5 (probe)
+     - n/a
+     - n/a
+     - 4,278 hold buffers
+   * - top-route-1 (signoff-1)
+     - spadefish_smx
+     - GDS, sign-off FAIL (slack, clocks, electrical, ir)
+     - -56.3
+     - -166
+     - -17.0
+     - 0
+     - 0
+     - 6,307 cells, 54,685 macros / 95,659
 
 Records
 =======
@@ -82,3 +109,6 @@ Records
   first run (the unbuffered scan tail port and the constant sign bits of P).
 - ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
   kept it from the placed timing target, and the placement that meets it.
+- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 and top-cts-2.
+- ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
+  sign-off run, with its two stops, its failures and the rerun after the fixes.

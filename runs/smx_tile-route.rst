@@ -130,3 +130,13 @@ database one corner a session without the port drivers, and nothing checks them 
 layout. Flat timing of the top with the new views was not run. Their hold requirement at
 ``in_data`` is 78 ps slow and 51 ps fast, which the top has to meet at the tile pins. DRC ran on
 36 of the die's 45 windows, and glitch power is not counted.
+
+Third run (signoff-1)
+=====================
+
+``make signoff`` rebuilt the tile from an empty build folder, with detailed routing on 12 threads
+instead of 8. Routing converged to zero violations in 34 minutes, and every figure of the second
+run came back to the last digit: setup +54.1 ps at SS, hold +8.4 ps at FF, 55,708 um of wire,
+2.92 mW and 0.084% of drop. The run used ``--record`` and gave SIGNOFF PASS with 26 checks
+passed. The scan shift through the tile's chain (2,047 flops) passed on its final netlist, and
+the tile's Vt mix (RVT 0.5%) and TT leakage (0.030 mW) are unchanged.

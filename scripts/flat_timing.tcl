@@ -35,17 +35,21 @@ read_verilog [need $tile_run/layout/final.v]
 read_verilog [need $top_run/layout/final.v]
 link_design spadefish_smx
 
-read_sdc flow/spadefish_smx/$mode.sdc
-
 # Parasitics of the top, then of each tile instance
 read_spef [need $top_run/parasitics/$corner.spef]
 for {set tile 0} {$tile < 8} {incr tile} {
   read_spef -path u_tile$tile [need $tile_run/parasitics/$corner.spef]
 }
+
+# Constraints
+# The port budgets count from the mean clock arrival, which the budget procedures measure on the
+# built tree only when ::clock_tree_built is set, so the parasitics come first.
+set ::clock_tree_built 1
+read_sdc flow/spadefish_smx/$mode.sdc
 set_propagated_clock [all_clocks]
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "flat %s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner $setup $hold]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
