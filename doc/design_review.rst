@@ -105,8 +105,9 @@ Architecture
        at half pitch there, M8 not yet), and the bump model of the specification (section "Bump
        model"): a staggered array of 16 um pads, 43.2 x 50 um per rail, that feeds M9 at 63 VDD
        and 56 VSS points.
-     - ir check of the top's sign-off run, fed at the bump model's points (not run yet), and of
-       the tile's sign-off run (0.084%)
+     - ir check of the top's sign-off run, fed at the bump model's points (run signoff-1: 6.62%
+       on VDD and 5.48% on VSS at a register file, so the finding stays open), and of the tile's
+       sign-off run (0.084%)
    * - R11
      - The top exceeds its estimate of 14,000 cells.
      - Port registers (about 2,080 flops), the skid FIFO (at least 2,080 flops), port buffers

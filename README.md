@@ -8,43 +8,64 @@ holds sixteen score-buffer SRAMs, two statistics register files and eight harden
 exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts and our own Tcl hooks.
 
-![placed top](doc/images/spadefish_smx_place.png)
+<img src="doc/images/spadefish_smx.png" alt="routed top" width="240">
 
 ## Targets and results
 
-Figures come from commit `38b7dc9` of this repository and from the runs named in the last
-column (records in `runs/`). The tile is signed off at 900 MHz; the top is placed but not yet
-routed, so its timing figures are placement estimates.
+Figures come from run signoff-1 (records in `runs/`): `make signoff` from an empty build folder
+at commit `55e79f8`, whose top finish and sign-off were run again by hand after the fixes of
+commits `5b272ca` and `4317fc5`, on the same routed database. The rerun's figures are those of
+commit `4317fc5`. Both levels reached GDS and a complete `signoff` run. The tile is signed off
+(SIGNOFF PASS); the top is not (SIGNOFF FAIL).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0; `signoff` SIGNOFF PASS | tile-route-2 |
-| clock, top | as above, every mode | placed WNS -110.6 ps at SS (func), all on `scan_en`'s fan-out; -18.5 ps on the other paths | top-place-3 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | bench workload run |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | signoff-1 (tile-route-3) |
+| clock, top | as above, both modes | setup -56.3 ps (SS, 4 endpoints on `p_ready`), recovery -537.6 ps (`rst_n`), hold -17.0 ps (FF, 161 endpoints); SIGNOFF FAIL | signoff-1 and its rerun |
+| flat timing, both levels | as above | func: setup -580.8 ps (SS, `rst_n` recovery; -99.5 ps on `p_ready`), hold -16.9 ps (FF); shift: setup +928.0 ps, hold +11.5 ps | signoff-1, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 107.6 ps (SS), slew 196.9 ps (TT); latency 405 to 763 ps (SS) | signoff-1 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | signoff-1 bench |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (VDD), 0.078% (VSS); top not run | tile-route-2 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 0.9%, RVT 0.4% (before recovery) | `scripts/vt_mix.tcl` |
-| tile utilization | 58% at the start | 58.8% at floorplan, 68.4% routed | floorplan check, tile-route-2 |
-| channels between tiles | at most 12 um | 12.00 um | floorplan check, top-place-3 |
-| outline | 2:1, long west edge | 218.7 x 437.4 um | top-place-3 |
-| cells | tile about 26,000, top about 14,000 of its own | tile 18,118, top 26,940 after synthesis | first synthesis |
-| TT leakage | before and after recovery | tile 0.024 mW before recovery; top not run | tile-route-2 |
-| testbench | mutants 85% / 70%, coverage 90% | tile 96.7% / 95%, 100% lines and branches; top 96.7% / 90%, 100% lines, 99.5% branches | signoff function runs |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 6.62% (VDD), 5.48% (VSS) at a register file | signoff-1 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 0.3% (before recovery) | signoff-1, `make vt-mix` |
+| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (before recovery) | signoff-1, `make leakage` |
+| tile utilization | 58% at the start | 58.8% at floorplan, 68.4% routed | floorplan check, signoff-1 |
+| channels between tiles | at most 12 um | 12.00 um | floorplan check |
+| outline | 2:1, long west edge | 218.7 x 437.4 um (95,659 um2) | signoff-1 |
+| cells | tile about 26,000, top about 14,000 of its own | tile 18,118 synthesized (19,679 placed), top 26,914 synthesized (42,064 placed); 164,172 at both levels | signoff-1 |
+| routing | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations, DRC clean outside the stock rules | signoff-1 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists | signoff-1, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | tile 96.7% / 95%, 100% lines and branches; top 96.7% / 90%, 100% lines, 99.5% branches | signoff-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
-levels at full size; the testbenches (twelve top runs, four tile runs, all passing, with mutants
-and coverage above their bars); the tile from synthesis to GDS and its views, with `signoff`
-giving SIGNOFF PASS for `smx_tile`; the top through synthesis, floorplan, power grid, scan and
-placement on the designed floorplan.
+levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
+GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS, routed with no overflow and
+no router or DRC violation, with a complete `signoff` run in which bench, gatesim, equivalence
+(after the configuration fixes of the rerun), crossings, LVS, DRC, grid and levels pass; the
+scan shift through every chain of both levels; the hand-off views.
 
-Open, each listed in `tb/pending` with its figure: the top's clock tree, routing, GDS and its
-sign-off run; the `scan_en` distribution at the top, which misses the placed timing target by
-about 56 ps; the leakage recovery ECO, so neither level is inside the Vt mix yet; flat timing
-across both levels; the scan shift simulation; the bump model and the top's IR drop. The design
-is therefore not signed off.
+Open, each in `tb/pending` with its figure: the top's timing (setup on `p_ready` into the output
+bank's clock gates, the `rst_n` recovery and its crossing into `reg_clk`, hold misses at FF), its
+clock tree (port skew and clock slew; the designed spine is not built), 197 slew misses and one
+unbuffered scan port, the top's static IR drop (6.6% against 2.7%), the Vt mix and the leakage
+recovery ECO at both levels, and flat timing. `make signoff` has not yet run from end to end in
+one go. The design is therefore not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit `4715c47`; nothing under `rtl/` has changed since. The outlines that
+the floorplan at the specified utilization gives are recorded with it:
+
+| level | die | die area |
+|---|---|---|
+| `smx_tile` | 45.792 x 86.400 um | 3,956.4 um2 |
+| `spadefish_smx` | 218.7 x 437.4 um | 95,659 um2 |
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and a record
+in `runs/`.
 
 ## Layout of the repository
 
@@ -53,13 +74,12 @@ is therefore not signed off.
 | `doc/` | specification (the plan, floorplan and clocking), interface, design review, integration notes |
 | `model/` | bit-exact reference model and its test |
 | `rtl/` | SystemVerilog, one module per file; `smx_pkg.sv` holds `LANES` |
-| `tb/` | top and tile testbenches, the project's SRAM models, `tb/pending` |
-| `tests/` | vector generator and vectors (`tests/cases/`), the four-state reset check |
-| `flow/` | synthesis, constraints by mode, floorplan, pins, power grid, scan, placement, clock tree and routing scripts per level |
-| `signoff/` | sign-off configuration per level, locked limits, `signoff/pending` |
-| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, Vt mix |
-| `tests/reset_x/` | four-state reset simulation in Icarus (`tests/reset_x/run.sh`, and `--fault` to see it fail) |
-| `runs/` | table of runs and a record of each run that decided something |
+| `tb/` | top and tile testbenches, the project's SRAM and clock-gate models, `tb/pending` |
+| `tests/` | vector generator and vectors (`tests/cases/`), the four-state reset check (`tests/reset_x/`), the scan shift simulation (`tests/scan/`) |
+| `flow/` | synthesis, constraints by mode, floorplan, pins, power grid, scan, placement, clock tree and routing hooks per level |
+| `signoff/` | sign-off configuration per level and the locked limits |
+| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, Vt mix, TT leakage, bump model |
+| `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 
 ## Tools
 
@@ -73,13 +93,20 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model test, `signoff run --only lock,design,bench,mutants,coverage` at both levels,
-the tile's flow through global placement with its gates, `signoff run --early` on both levels, and
-the floorplan and scan check (plus the same check on a bad settings file, which must fail).
+It runs the model test, the four-state reset simulation (and its planted fault, which must
+fail), `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow
+through global placement with its gates, `signoff run --early` on both levels, and the floorplan
+and scan check (and the same check on a bad settings file, which must fail).
 
-Other targets: `make tile` takes the tile from synthesis to GDS and its views for the top
-(`tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-finish`,
-`tile-views`, each restartable from the stage before), and `make top-place` takes the top through
-synthesis, floorplan and placement. The tile's sign-off is `signoff run signoff/smx_tile.toml`.
-A `make signoff` that rebuilds both levels to GDS and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF, SDC) of the top are not written yet, because the top is not routed.
+`make signoff` rebuilds both levels from synthesis to GDS, runs `signoff` on each (the tile's run
+beside the top's flow) with `--record`, and then the project's own checks: flat timing in both
+modes at SS and FF (`flat-timing`), the scan shift through every chain of both levels
+(`scan-shift`), the Vt mix (`vt-mix`) and TT leakage (`leakage`), and the hand-off views
+(`handoff`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff`). Every step
+runs, and the target fails at the end if any failed. From an empty build folder it takes about
+four hours on this 15-core machine, over an hour of it in the top's detailed routing (signoff-1).
+Tile utilization and the channels between tiles are held by the floorplan check of `make
+check`, and the skew at the port registers is measured by the `clocks` check of `signoff`
+itself, so the project has no script of its own for it.
+The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and `make top`
+(`top-place` to `top-finish`), each starting from the database of the stage before.
