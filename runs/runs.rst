@@ -112,3 +112,6 @@ Records
 - ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 and top-cts-2.
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
+- ``reports/``: excerpts of run signoff-1's clock and timing reports at both levels, the sign-off
+  verdict lines (the full runs and the rerun) and the project's own checks; each file's first
+  line names the report and script it comes from.
