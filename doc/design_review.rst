@@ -95,7 +95,9 @@ Architecture
        after the 720 ps budget and misses by about 50 ps at LVT.
      - minor
      - ``p_ready`` is pinned at the middle of the P bits with the output bank's control flops.
-     - flow run, placed timing of the ``p_ready`` paths at the slow corner
+     - flow run, placed timing of the ``p_ready`` paths at the slow corner; routed, sign-off
+       (run signoff-1) still reads -56.3 ps into the output bank's clock gates, which the tree
+       clocks 158 ps before the mean arrival, so the finding stays open
    * - R10
      - The IR split gave the slack to the tile, while the top carries the SRAMs.
      - The tile's own drop is about 0.1 to 0.2%. The top feeds 84 mW of SRAMs, about 2.9 W/mm2
