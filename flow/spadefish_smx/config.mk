@@ -83,12 +83,18 @@ export SCAN_END_EXCLUDE = *first_stage*
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_links.tcl
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Timing repair
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# In run signoff-1, 197 pins broke the 320 ps slew limit at SS after routing, where the flow's
+# repair had met it on global-route wires (the SRAM read-data multiplexers into the far tile
+# column), so slew and capacitance are repaired with 20% in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # The tree builder takes the tiles' insertion delay from their views' clock tree arcs. The

@@ -55,9 +55,21 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells smx_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tiles -layers {M5 M6}
 
-# SRAMs and register files: supply pins on M4, joined by M5 straps of their own
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
-  -halo {1.0 1.0 1.0 1.0}
+# SRAMs: supply pins on M4, joined by M5 straps of their own
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Register files: the same M5 straps, and M6 and M7 straps of their own up to the core's M8
+# A register file is 8.4 um wide, narrower than the core's M7 pitch of 21.6 um, so in run
+# signoff-1 no M7 strap and no V6 via stood inside u_row_stats.g_bank[0], whose current ran
+# along three M6 straps to M7 outside it and dropped 6.6% of VDD there.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.256 -pitch 4.2 -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M7 M8}

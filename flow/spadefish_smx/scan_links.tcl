@@ -22,3 +22,7 @@ for {set i 0} {$i < 8} {incr i} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 }
+
+# Chain 8 ends on scan_out[8] itself, which run signoff-1 found driven straight by the chain's
+# last flop: the common port buffers give it one beside the pin, as in the tile.
+source $::env(TOP_FLOW_DIR)/../common/scan_port_buffers.tcl
