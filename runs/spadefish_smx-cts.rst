@@ -145,3 +145,51 @@ tails cross the die to the north edge, the output bank's clock gates on ``p_read
 worst, four gates) and ``p_valid`` (-35.9 ps). The spread of the register arrivals is unchanged,
 since the tree below the nodes is the stock one. The hook's 0.3 ps a micron should be raised
 to about 0.75 in the next pass.
+
+Trials before pass 2
+====================
+
+Both trials ran ``make top-cts`` on the placement of run signoff-1 (top-place-4's floorplan), in
+scratch build folders, with the committed constraints of commit cb9e344 read again after the tree
+(``flow.sdc``). Each aimed at misses of run signoff-1. Figures come from the hook's own lines and
+from our timing probe on ``4_cts.odb`` (placement parasitics, propagated clocks).
+
+top-cts-3
+---------
+
+Three changes at once: the tile wire counted at 0.77 ps a micron in ``cts_post.tcl`` (row
+tile_clock_wire of tb/pending), a hold margin of 30 ps (hold -17.0 ps at FF in signoff-1), and
+registers more than 40 um from the buffer that drives their leaf (35 of them, such as
+``g_tile_reset[4].reset_q_reg``, 136 um away, and the port register
+``u_row_stats.stat_accepted_reg``, 138 um away) taken off their leaf and each hung on a buffer of
+its own at the registers' median. The hook's lines for the tiles::
+
+    u_tile4/clk by clkbuf_macro_u_tile4_clk on clknet_0_clk, arrival 184.0 ps, target 426.5 ps, 302.1 um away
+    u_tile7/clk by clkbuf_macro_u_tile7_clk on delaynet_105_clk, arrival 228.1 ps, target 426.5 ps, 223.8 um away
+
+Counted at 0.77 ps a micron, the cost chose nodes up to 302 um from the tile pins. A BUFx8 then
+drives that wire alone: the probe read 203 ps of slew at ``u_tile6/clk`` and the tile's outputs
+arriving 83 ps before the hold edge of ``u_row_stats.capture_sums`` at FF. Hold repair inserted
+11,458 buffers (4,278 in top-cts-2) and stopped at -59.7 ps (RSZ-0064); setup ended at -179.7 ps
+(-139.9 ps in top-cts-2). The highest register latency at SS fell from 804 to 711 ps, since the
+35 lone registers no longer hang on long leaves.
+
+top-cts-4
+---------
+
+The same with the tile wire at 0.3 ps a micron again, a hold margin of 20 ps, and each lone
+register aimed at its own arrival when that came before the median. The tiles were hung as in
+top-cts-2. Hold repair still inserted 10,736 buffers and stopped at -60.2 ps at
+``g_buffer[5].u_buffer.read_select_reg/SI`` (-129.5 ps before repair, 10,432 endpoints); setup
+ended at -177.8 ps, with ``p_ready`` into ``u_p_output.g_bank[0].u_gate.u_icg`` at -160.9 ps
+(the reference register of its input budget clocked at 670 ps) and the crossing from the register
+port's request registers into ``reg_clk`` at -174.1 ps.
+
+Decision
+--------
+
+Neither change to the tree went into pass 2: both trials left hold repair short by 60 ps with two
+and a half times the buffers of top-cts-2. Pass 2 keeps the tree of top-cts-2 and the hold margin
+of 10 ps; the lone registers' clock slew and port skew, the tile wire and the FF hold misses stay
+listed in tb/pending. The register files' grid, the port buffer on ``scan_out[8]`` and the repair
+margins of 20% for slew and capacitance did go in (commit d382189).
