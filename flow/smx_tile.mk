@@ -58,7 +58,17 @@ TILE_ROUTE_CORES = 12
 define tile_route
 	$(TILE_FLOW) do-5_1_grt
 	$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
-	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_FLOW) do-5_3_fillcell
+	$(tile_recover)
+endef
+
+# Leakage recovery by Vt swap on the routed database (5_3_fillcell to 5_5_vt), which becomes
+# 5_route for the final stage, so that the views carry the swapped cells
+define tile_recover
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
+	  VT_IN=5_3_fillcell VT_OUT=5_5_vt $(VT_SETTINGS)
+	cp $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-5_route.sdc
 	$(call tile_gate,5_route,sdc setup chains placement,1)
 endef
 
@@ -88,7 +98,7 @@ define tile_views
 	$(call tile_view,fast)
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-finish tile-views tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-recover tile-finish tile-views tile-clean
 
 tile: tile-place tile-cts tile-route tile-finish tile-views
 
@@ -109,6 +119,9 @@ tile-cts: | $(TILE_RESULTS)/3_place.odb
 
 tile-route: | $(TILE_RESULTS)/4_cts.odb
 	$(tile_route)
+
+tile-recover: | $(TILE_RESULTS)/5_route.odb
+	$(tile_recover)
 
 tile-finish: | $(TILE_RESULTS)/5_route.odb
 	$(tile_finish)

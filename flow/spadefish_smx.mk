@@ -62,8 +62,27 @@ TOP_ROUTE_CORES = 14
 define top_route
 	$(TOP_FLOW) do-5_1_grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) do-5_3_fillcell
+	$(top_recover)
+endef
+
+# Leakage recovery by Vt swap on the routed database (5_3_fillcell to 5_5_vt), which becomes
+# 5_route for the final stage
+define top_recover
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
+	  VT_IN=5_3_fillcell VT_OUT=5_5_vt VT_SDC=$(TOP_PROJECT)/flow/spadefish_smx/flow.sdc $(VT_SETTINGS)
+	cp $(TOP_RESULTS)/5_5_vt.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-5_route.sdc
 	$(call top_gate,5_route,sdc setup chains placement,1)
+endef
+
+# Hold, slew and capacitance ECO on the routed database (5_3_fillcell to 5_4_eco). Not part of
+# the flow: its one trial (top-eco-1 in runs/) did not converge in detailed routing.
+TOP_ECO_HOLD_MARGIN = 20
+
+define top_eco
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 endef
 
 define top_finish
@@ -80,7 +99,7 @@ define top_finish
 	  -r $(TOP_PROJECT)/flow/common/layout_image.py
 endef
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-route top-finish
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-recover top-eco top-finish
 
 top: top-place top-cts top-route top-finish
 
@@ -105,6 +124,12 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(top_route)
+
+top-recover: | $(TOP_RESULTS)/5_route.odb
+	$(top_recover)
+
+top-eco: | $(TOP_RESULTS)/5_route.odb
+	$(top_eco)
 
 top-finish: | $(TOP_RESULTS)/5_route.odb
 	$(top_finish)
