@@ -193,3 +193,27 @@ and a half times the buffers of top-cts-2. Pass 2 keeps the tree of top-cts-2 an
 of 10 ps; the lone registers' clock slew and port skew, the tile wire and the FF hold misses stay
 listed in tb/pending. The register files' grid, the port buffer on ``scan_out[8]`` and the repair
 margins of 20% for slew and capacitance did go in (commit d382189).
+
+top-cts-5
+---------
+
+A chain of BUFx4f cells in front of the clock pin of each of the output bank's ten clock gates
+(``u_p_output.g_bank[*].u_gate``, ``u_gate_meta``, ``u_gate_valid``), added until the gate was
+clocked no earlier than 40 ps ahead of the registers' median, so that ``p_ready`` would gain the
+depth of the gates' subtrees. Same placement, constraints and scratch set-up as above; the tree
+of top-cts-2 otherwise. The hook's lines::
+
+    u_p_output.g_bank\[0\].u_gate.u_icg/CLK behind 5 buffers, arrival 572.1 ps, median 598.9 ps
+    u_p_output.g_bank\[7\].u_gate.u_icg/CLK behind 6 buffers, arrival 572.2 ps, median 598.9 ps
+    u_p_output.u_gate_valid.u_icg/CLK behind 0 buffers, arrival 635.8 ps, median 598.9 ps
+    [INFO RSZ-0032] Inserted 8402 hold buffers.
+
+Hold repair needed 8,402 buffers (4,278 in top-cts-2), since the bank's 1,024 data registers now
+capture the skid FIFO's outputs later, and the ``p_ready`` paths still missed by 53 to 106 ps at
+SS: the register that the flow's constraints take as the mean arrival for ``p_ready``'s budget
+(``u_p_output.g_entry[3].g_slice[7].slice_q[56]_reg``) was clocked at about 670 ps, 70 ps after
+the median, and the input's hold repair adds delay on the same path. Setup TNS fell from -5,275 to
+-1,220 ps, the worst setup was -186.4 ps (``rst_n`` into the ``reg_clk`` reset synchronizer, which
+does not count in sign-off's slack, then ``scan_out[4]`` at -121.8 ps). Not adopted: the
+``p_ready`` path stays in tb/pending, and the reference register of the port budgets and the
+gates' own depth are the next things to look at.
