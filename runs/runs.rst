@@ -5,7 +5,10 @@ Runs
 Each row is one run of the flow that decided something. Setup figures are the worst slack at the
 slow corner in ``func``, hold the worst at the fast corner. Placement figures use placement
 parasitics and ideal clocks, routed figures come from the sign-off command's own extraction.
-Areas are cell area over die area.
+Areas are cell area over die area. Figures marked (flow) are the flow's own after the tree's repair
+(the flow's constraints, placement parasitics); figures marked (script) are those of the routed
+database's own extraction in ``eco.tcl`` or ``vt_recover.tcl``, with the flow's constraints.
+Trials ran in scratch build folders on the databases of run signoff-1.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +104,60 @@ Areas are cell area over die area.
      - 0
      - 0
      - 6,307 cells, 54,685 macros / 95,659
+   * - top-cts-3 (trial)
+     - spadefish_smx
+     - clock tree
+     - -179.7 (flow)
+     - -5,438 (flow)
+     - -59.7 (flow)
+     - n/a
+     - n/a
+     - 11,458 hold buffers
+   * - top-cts-4 (trial)
+     - spadefish_smx
+     - clock tree
+     - -177.8 (flow)
+     - -6,493 (flow)
+     - -60.2 (flow)
+     - n/a
+     - n/a
+     - 10,736 hold buffers
+   * - top-cts-5 (trial)
+     - spadefish_smx
+     - clock tree
+     - -186.4 (flow)
+     - -1,220 (flow)
+     - +3.8 (flow)
+     - n/a
+     - n/a
+     - 8,402 hold buffers
+   * - top-eco-1 (trial)
+     - spadefish_smx
+     - ECO, stopped in detailed routing
+     - -529.6 (script, before)
+     - n/a
+     - -25.2 (script, before)
+     - n/a
+     - 438,354 at 40% of the first pass
+     - 4,517 hold and 161 slew buffers
+   * - vt-tile-1 (trial)
+     - smx_tile
+     - Vt swap on the routed database
+     - +25.6 (script)
+     - 0 (script)
+     - +12.7 (script)
+     - n/a
+     - n/a
+     - RVT 68.9% of 19,679 cells
+   * - vt-top-1 (trial)
+     - spadefish_smx
+     - Vt swap on the routed database
+     - -529.7 (script)
+     - n/a
+     - -21.0 (script)
+     - n/a
+     - n/a
+     - RVT 88.9% of 42,064 cells
 
 Records
 =======
@@ -109,7 +166,10 @@ Records
   first run (the unbuffered scan tail port and the constant sign bits of P).
 - ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
   kept it from the placed timing target, and the placement that meets it.
-- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 and top-cts-2.
+- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-5.
+- ``spadefish_smx-eco.rst``: the trial of the hold and slew ECO on the routed top (top-eco-1).
+- ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
+  vt-top-1).
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
 - ``reports/``: excerpts of run signoff-1's clock and timing reports at both levels, the sign-off
