@@ -94,7 +94,7 @@ Trials ran in scratch build folders on the databases of run signoff-1.
      - +10.5 (probe)
      - n/a
      - n/a
-     - 4,278 hold buffers
+     - 8,309 hold buffers (counted; the log line said 4,278)
    * - top-route-1 (signoff-1)
      - spadefish_smx
      - GDS, sign-off FAIL (slack, clocks, electrical, ir)
@@ -104,6 +104,15 @@ Trials ran in scratch build folders on the databases of run signoff-1.
      - 0
      - 0
      - 6,307 cells, 54,685 macros / 95,659
+   * - top-cts-6 (trial, baseline)
+     - spadefish_smx
+     - clock tree
+     - -178.3 (flow)
+     - -6,500 (flow)
+     - +5.8 (flow)
+     - n/a
+     - n/a
+     - 8,298 hold buffers
    * - top-cts-3 (trial)
      - spadefish_smx
      - clock tree
@@ -166,7 +175,7 @@ Records
   first run (the unbuffered scan tail port and the constant sign bits of P).
 - ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
   kept it from the placed timing target, and the placement that meets it.
-- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-5.
+- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-6.
 - ``spadefish_smx-eco.rst``: the trial of the hold and slew ECO on the routed top (top-eco-1).
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1).

@@ -109,6 +109,12 @@ counts from the ``clk`` port, since it has no port register. The step took 426 s
     u_tile4/clk by clkbuf_macro_u_tile4_clk on delaynet_51_clk, arrival 331.3 ps, target 426.5 ps, 239.9 um away
     [INFO RSZ-0032] Inserted 4278 hold buffers.
 
+That log line undercounts. Counted in ``4_cts.odb`` (cells named ``hold*``), top-cts-2 has 8,309
+hold buffers, 8,264 of them HB delay cells, and the repair's own table ends at +1.4% of area, as
+the same repair does on the trials below, whose log lines and counts agree. top-cts-1's 8,241 is
+its log line, and its database was not kept, so whether hanging the tile buffers at their nodes
+changed the number of hold buffers is not known.
+
 The tile pins are now clocked 431 to 540 ps, 4 to 113 ps after their target, where top-cts-1 had
 them 100 to 200 ps late. The wire from a node to a tile pin costs about 0.77 ps a micron, not the
 0.3 ps that the hook counts, so the two tiles with the longest wires (tile 0 at 181 um, tile 4 at
@@ -122,8 +128,8 @@ propagated clocks, placement parasitics, slow corner) gives:
      - top-cts-1
      - top-cts-2
    * - hold buffers from repair
-     - 8,241
-     - 4,278
+     - 8,241 (log line)
+     - 8,309 counted (log line 4,278)
    * - register and macro clock latency (ps)
      - 437 to 803
      - 437 to 804
@@ -149,10 +155,45 @@ to about 0.75 in the next pass.
 Trials before pass 2
 ====================
 
-Both trials ran ``make top-cts`` on the placement of run signoff-1 (top-place-4's floorplan), in
-scratch build folders, with the committed constraints of commit cb9e344 read again after the tree
-(``flow.sdc``). Each aimed at misses of run signoff-1. Figures come from the hook's own lines and
-from our timing probe on ``4_cts.odb`` (placement parasitics, propagated clocks).
+All four trials ran ``make top-cts`` on the placement of run signoff-1 (top-place-4's floorplan), in
+scratch build folders, with the constraints and settings of commit d382189 (``rst_n``'s budget
+counted from the mean arrival again, read after the tree from ``flow.sdc``). top-cts-6 is the tree
+of top-cts-2 unchanged, the baseline for the other three. Figures come from the hook's own lines,
+from our timing probe on ``4_cts.odb`` (placement parasitics, propagated clocks, slow corner for
+setup, fast for hold), and from a count of the cells named ``hold*`` in ``4_cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-cts-6
+     - top-cts-3
+     - top-cts-4
+     - top-cts-5
+   * - hold buffers, counted
+     - 8,298
+     - 11,458
+     - 10,736
+     - 8,402
+   * - worst hold after repair (ps)
+     - +5.8
+     - -59.7
+     - -60.2
+     - +3.8
+   * - setup TNS after repair (ps)
+     - -6,500
+     - -5,438
+     - -6,493
+     - -1,220
+   * - worst ``p_ready`` path into a bank gate (ps)
+     - -160.7
+     - -161.9
+     - -160.9
+     - -105.9
+
+The worst setup of every trial (-178 to -186 ps) is ``rst_n`` into the ``reg_clk`` reset
+synchronizer, a path that sign-off's slack check does not count (row reset_crossing of
+tb/pending).
 
 top-cts-3
 ---------
@@ -169,51 +210,45 @@ its own at the registers' median. The hook's lines for the tiles::
 
 Counted at 0.77 ps a micron, the cost chose nodes up to 302 um from the tile pins. A BUFx8 then
 drives that wire alone: the probe read 203 ps of slew at ``u_tile6/clk`` and the tile's outputs
-arriving 83 ps before the hold edge of ``u_row_stats.capture_sums`` at FF. Hold repair inserted
-11,458 buffers (4,278 in top-cts-2) and stopped at -59.7 ps (RSZ-0064); setup ended at -179.7 ps
-(-139.9 ps in top-cts-2). The highest register latency at SS fell from 804 to 711 ps, since the
-35 lone registers no longer hang on long leaves.
+arriving 83 ps before the hold edge of ``u_row_stats.capture_sums`` at FF. Hold repair stopped at
+-59.7 ps (RSZ-0064). The highest register latency at SS fell from 804 to 711 ps, since the 35
+lone registers no longer hang on long leaves.
 
 top-cts-4
 ---------
 
 The same with the tile wire at 0.3 ps a micron again, a hold margin of 20 ps, and each lone
 register aimed at its own arrival when that came before the median. The tiles were hung as in
-top-cts-2. Hold repair still inserted 10,736 buffers and stopped at -60.2 ps at
-``g_buffer[5].u_buffer.read_select_reg/SI`` (-129.5 ps before repair, 10,432 endpoints); setup
-ended at -177.8 ps, with ``p_ready`` into ``u_p_output.g_bank[0].u_gate.u_icg`` at -160.9 ps
-(the reference register of its input budget clocked at 670 ps) and the crossing from the register
-port's request registers into ``reg_clk`` at -174.1 ps.
-
-Decision
---------
-
-Neither change to the tree went into pass 2: both trials left hold repair short by 60 ps with two
-and a half times the buffers of top-cts-2. Pass 2 keeps the tree of top-cts-2 and the hold margin
-of 10 ps; the lone registers' clock slew and port skew, the tile wire and the FF hold misses stay
-listed in tb/pending. The register files' grid, the port buffer on ``scan_out[8]`` and the repair
-margins of 20% for slew and capacitance did go in (commit d382189).
+top-cts-2. Hold repair still stopped at -60.2 ps, at ``g_buffer[5].u_buffer.read_select_reg/SI``
+(-129.5 ps before repair, 10,432 endpoints), and the crossing from the register port's request
+registers into ``reg_clk`` read -174.1 ps.
 
 top-cts-5
 ---------
 
 A chain of BUFx4f cells in front of the clock pin of each of the output bank's ten clock gates
 (``u_p_output.g_bank[*].u_gate``, ``u_gate_meta``, ``u_gate_valid``), added until the gate was
-clocked no earlier than 40 ps ahead of the registers' median, so that ``p_ready`` would gain the
-depth of the gates' subtrees. Same placement, constraints and scratch set-up as above; the tree
-of top-cts-2 otherwise. The hook's lines::
+clocked no earlier than 40 ps ahead of the registers' median, so that ``p_ready`` gains the depth
+of the gates' subtrees. The tree is otherwise top-cts-6's. The hook's lines::
 
     u_p_output.g_bank\[0\].u_gate.u_icg/CLK behind 5 buffers, arrival 572.1 ps, median 598.9 ps
     u_p_output.g_bank\[7\].u_gate.u_icg/CLK behind 6 buffers, arrival 572.2 ps, median 598.9 ps
     u_p_output.u_gate_valid.u_icg/CLK behind 0 buffers, arrival 635.8 ps, median 598.9 ps
-    [INFO RSZ-0032] Inserted 8402 hold buffers.
 
-Hold repair needed 8,402 buffers (4,278 in top-cts-2), since the bank's 1,024 data registers now
-capture the skid FIFO's outputs later, and the ``p_ready`` paths still missed by 53 to 106 ps at
-SS: the register that the flow's constraints take as the mean arrival for ``p_ready``'s budget
-(``u_p_output.g_entry[3].g_slice[7].slice_q[56]_reg``) was clocked at about 670 ps, 70 ps after
-the median, and the input's hold repair adds delay on the same path. Setup TNS fell from -5,275 to
--1,220 ps, the worst setup was -186.4 ps (``rst_n`` into the ``reg_clk`` reset synchronizer, which
-does not count in sign-off's slack, then ``scan_out[4]`` at -121.8 ps). Not adopted: the
-``p_ready`` path stays in tb/pending, and the reference register of the port budgets and the
-gates' own depth are the next things to look at.
+The ``p_ready`` paths gained 55 ps and setup TNS fell to a fifth, for 104 more hold buffers. They
+still miss by 53 to 106 ps in the flow's constraints, which take as the mean arrival for
+``p_ready``'s budget a register (``u_p_output.g_entry[3].g_slice[7].slice_q[56]_reg``) clocked
+about 70 ps after the median.
+
+Decision
+--------
+
+top-cts-3 and top-cts-4 were not adopted: both left hold repair 60 ps short. The lone registers'
+clock slew and port skew, the tile wire and the FF hold misses stay listed in tb/pending, and pass
+2 (commit d382189) kept the tree of top-cts-2. top-cts-5's buffers in front of the output bank's
+gates were adopted after pass 2 had started, in ``cts_post.tcl``; no full pass has run with them.
+The register files' grid, the port buffer on ``scan_out[8]`` and the repair margins of 20% for slew
+and capacitance went into pass 2.
+
+An earlier version of this record compared these trials with top-cts-2's log line of 4,278 hold
+buffers and judged top-cts-5 by it; the counts above replace that comparison.

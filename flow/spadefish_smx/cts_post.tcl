@@ -142,6 +142,50 @@ puts [format "Register clock arrivals %.1f to %.1f ps, median %.1f; tile inserti
   [lindex $arrivals 0] [lindex $arrivals end] $median $tile_min $tile_max]
 hang $::tile_clock_pins $target 1
 
+# The output bank's clock gates later
+# p_ready arrives 720 ps after the mean arrival and reaches only the enables of the output bank's
+# clock gates. The tree clocks each gate ahead of the registers by the depth of its own subtree
+# (369 ps against a mean of 527 ps at SS in run signoff-1), which took 158 ps from that path and
+# left it 56 ps short. Each of these gates therefore gets a chain of clock buffers in front of its
+# clock pin until it is clocked no earlier than 40 ps ahead of the registers' median. The bank's
+# registers come later by as much, which their outputs, budgeted 720 ps from the same mean
+# arrival, can afford. On the placement of signoff-1 this gained 55 ps on p_ready at the tree,
+# with 104 more hold buffers (top-cts-5 against top-cts-6).
+set ::bank_gate_lead 40.0
+set ::bank_gate_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_p_output\.g_bank\[[0-9]+\]\.u_gate\.u_icg$} $name]
+      || $name in {u_p_output.u_gate_valid.u_icg u_p_output.u_gate_meta.u_icg}} {
+    lappend bank_gates $inst
+  }
+}
+if {[llength $bank_gates] != 10} {
+  error "expected 10 clock gates of the output bank, found [llength $bank_gates]"
+}
+set ::bank_buffer_count 0
+foreach gate $bank_gates {
+  set name [$gate getName]
+  set count 0
+  while {[arrival $name/CLK] < $median - $::bank_gate_lead && $count < 12} {
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $::bank_gate_buffer "clkbuf_bank_[incr ::bank_buffer_count]"]
+    set new_net [odb::dbNet_create $block "clknet_bank_$::bank_buffer_count"]
+    $new_net setSigType CLOCK
+    lassign [$clock_pin getAvgXY] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $clock_pin connect $new_net
+    estimate_parasitics -placement
+    incr count
+  }
+  puts [format "%s/CLK behind %d buffers, arrival %.1f ps, median %.1f ps" $name $count [arrival $name/CLK] $median]
+}
+
 # Buffers into rows and onto the supplies
 detailed_placement
 global_connect

@@ -109,4 +109,9 @@ Tile utilization and the channels between tiles are held by the floorplan check 
 check`, and the skew at the port registers is measured by the `clocks` check of `signoff`
 itself, so the project has no script of its own for it.
 The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and `make top`
-(`top-place` to `top-finish`), each starting from the database of the stage before.
+(`top-place` to `top-finish`), each starting from the database of the stage before. The route
+stage of each level ends with the leakage recovery by Vt swap on the routed database
+(`flow/common/vt_recover.tcl`, also `make tile-recover` and `make top-recover`), which no full
+pass has run yet (records in `runs/leakage-recovery.rst`). `make top-eco` runs the hold and slew
+ECO on the routed top alone; it is not part of `make signoff`, since its one trial did not
+converge in detailed routing (`runs/spadefish_smx-eco.rst`).
