@@ -104,6 +104,33 @@ Trials ran in scratch build folders on the databases of run signoff-1.
      - 0
      - 0
      - 6,307 cells, 54,685 macros / 95,659
+   * - tile-route-4 (signoff-2)
+     - smx_tile
+     - GDS, sign-off PASS
+     - +54.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,517 / 3,956
+   * - top-cts-7 (signoff-2)
+     - spadefish_smx
+     - clock tree
+     - -193.5 (flow)
+     - -1,696 (flow)
+     - +7.8 (flow)
+     - n/a
+     - n/a
+     - 8,189 hold buffers (counted)
+   * - top-route-2 (signoff-2)
+     - spadefish_smx
+     - GDS, sign-off OPEN (ir, slack, clocks, electrical)
+     - -51.3 (recovery -94.2)
+     - -236
+     - -5.5
+     - 0
+     - 0
+     - 6,323 cells, 54,685 macros / 95,659
    * - top-cts-6 (trial, baseline)
      - spadefish_smx
      - clock tree
@@ -179,8 +206,11 @@ Records
 - ``spadefish_smx-eco.rst``: the trial of the hold and slew ECO on the routed top (top-eco-1).
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1).
+- ``signoff-2.rst``: run signoff-2, the second complete pass, from one ``make signoff`` in a clean
+  checkout, with the changes since signoff-1 and what they gained.
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
-- ``reports/``: excerpts of run signoff-1's clock and timing reports at both levels, the sign-off
-  verdict lines (the full runs and the rerun) and the project's own checks; each file's first
-  line names the report and script it comes from.
+- ``reports/``: excerpts of run signoff-2's clock and timing reports at both levels, its sign-off
+  verdict lines and the project's own checks, written by ``scripts/report_excerpts.sh``, and the
+  verdict lines of signoff-1's rerun; each file's first line names the report and run it comes
+  from.

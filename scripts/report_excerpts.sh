@@ -1,0 +1,78 @@
+#!/usr/bin/env bash
+# Writes the short report excerpts in runs/reports/ from a build folder and the output of
+# make signoff, so that reviews see a run's figures without its build folder.
+# Usage: scripts/report_excerpts.sh RUN BUILD_DIR MAKE_SIGNOFF_LOG
+# Fails when a report or section that it copies is missing or empty.
+set -euo pipefail
+
+run=$1
+build=$2
+log=$3
+out=runs/reports
+mkdir -p "$out"
+
+need() {
+  if [ ! -s "$1" ]; then
+    echo "report_excerpts: missing or empty $1" >&2
+    exit 1
+  fi
+}
+
+# $1 file, $2 what it holds; prints the header line
+header() {
+  echo "# Excerpt of $1, $2, run $run; written by scripts/report_excerpts.sh"
+}
+
+# Sign-off verdict lines of each level, with the items under each check that did not pass
+signoff_log() {
+  local level=$1 file=$build/signoff/$1.log
+  need "$file"
+  {
+    header "the sign-off log build/signoff/$level.log" "the verdict lines"
+    grep -E '^(PASS|FAIL|OPEN|N/A) |^        |^figures: |^SIGNOFF ' "$file"
+  } > "$out/${level}_signoff.txt"
+  grep -q '^SIGNOFF ' "$out/${level}_signoff.txt" || { echo "report_excerpts: no verdict in $file" >&2; exit 1; }
+}
+
+# First lines of a flow report
+flow_report() {
+  local level=$1 name=$2 lines=$3 file=$build/$1/reports/asap7/$1/base/$2.txt
+  need "$file"
+  {
+    header "$file" "the first $lines lines"
+    head -n "$lines" "$file"
+  } > "$out/${level}_$name.txt"
+}
+
+signoff_log smx_tile
+signoff_log spadefish_smx
+flow_report smx_tile clock_6_final 40
+flow_report smx_tile timing_6_final 45
+flow_report spadefish_smx clock_6_final 40
+flow_report spadefish_smx timing_6_final 45
+
+# The project's own checks, from their logs and the output of make signoff
+need "$log"
+for corner in func_FF func_SS shift_FF shift_SS; do
+  need "$build/signoff/flat_$corner.log"
+done
+need "$build/signoff/leakage_smx_tile.log"
+need "$build/signoff/leakage_spadefish_smx.log"
+{
+  header "make flat-timing, make scan-shift, make vt-mix and make leakage" "their result lines"
+  echo "# flat timing"
+  grep -h '^flat ' "$build"/signoff/flat_*.log
+  grep -h '^without the tile run' "$log"
+  echo "# scan shift: each level's chains, then the tile's chain with one flop skipped, which must fail"
+  grep -E '^[0-9]+ +(clk|reg_clk) +[0-9]+ +(pass|FAIL)|^with a skipped flop' "$log"
+  echo "# Vt mix"
+  grep -E '^(smx_tile|spadefish_smx): [0-9]+ cells|^FAIL  (RVT|SLVT)' "$log"
+  echo "# TT leakage"
+  grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_smx_tile.log"
+  grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_spadefish_smx.log"
+  grep -h '^on a missing database' "$log"
+} > "$out/own_checks.txt"
+for section in '^flat ' 'pass \(' '^smx_tile: [0-9]+ cells' 'TT leakage'; do
+  grep -qE "$section" "$out/own_checks.txt" || { echo "report_excerpts: no '$section' in the own checks" >&2; exit 1; }
+done
+ls -l "$out"
