@@ -96,8 +96,9 @@ Architecture
      - minor
      - ``p_ready`` is pinned at the middle of the P bits with the output bank's control flops.
      - flow run, placed timing of the ``p_ready`` paths at the slow corner; routed, sign-off
-       (run signoff-1) still reads -56.3 ps into the output bank's clock gates, which the tree
-       clocks 158 ps before the mean arrival, so the finding stays open
+       (run signoff-1) read -56.3 ps into the output bank's clock gates, which the tree
+       clocks 158 ps before the mean arrival, and run signoff-2 -51.3 ps, so the finding stays
+       open
    * - R10
      - The IR split gave the slack to the tile, while the top carries the SRAMs.
      - The tile's own drop is about 0.1 to 0.2%. The top feeds 84 mW of SRAMs, about 2.9 W/mm2
@@ -108,8 +109,9 @@ Architecture
        model"): a staggered array of 16 um pads, 43.2 x 50 um per rail, that feeds M9 at 63 VDD
        and 56 VSS points.
      - ir check of the top's sign-off run, fed at the bump model's points (run signoff-1: 6.62%
-       on VDD and 5.48% on VSS at a register file, so the finding stays open), and of the tile's
-       sign-off run (0.084%)
+       on VDD and 5.48% on VSS at a register file; run signoff-2, with M6 and M7 straps over the
+       register files: 4.60% and 4.73%, so the finding stays open), and of the tile's sign-off run
+       (0.084%)
    * - R11
      - The top exceeds its estimate of 14,000 cells.
      - Port registers (about 2,080 flops), the skid FIFO (at least 2,080 flops), port buffers

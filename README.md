@@ -12,47 +12,50 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run signoff-1 (records in `runs/`): `make signoff` from an empty build folder
-at commit `55e79f8`, whose top finish and sign-off were run again by hand after the fixes of
-commits `5b272ca` and `4317fc5`, on the same routed database. The rerun's figures are those of
-commit `4317fc5`. Both levels reached GDS and a complete `signoff` run. The tile is signed off
-(SIGNOFF PASS); the top is not (SIGNOFF FAIL).
+Figures come from run signoff-2 (records in `runs/`): one `make signoff` from a clean checkout of
+commit `d382189` into an empty build folder, which rebuilt both levels from synthesis to GDS, ran
+`signoff` on each with `--record` and then the project's own checks and the hand-off views, in
+3 h 54 min on this machine (`runs/signoff-2.rst`). The tile is signed off (SIGNOFF PASS). The top
+is not: its run ends SIGNOFF OPEN, since every check that failed is on the pending list
+(`tb/pending`), and `make signoff` ends with its flat timing and Vt mix steps failed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | signoff-1 (tile-route-3) |
-| clock, top | as above, both modes | setup -56.3 ps (SS, 4 endpoints on `p_ready`), recovery -537.6 ps (`rst_n`), hold -17.0 ps (FF, 161 endpoints); SIGNOFF FAIL | signoff-1 and its rerun |
-| flat timing, both levels | as above | func: setup -580.8 ps (SS, `rst_n` recovery; -99.5 ps on `p_ready`), hold -16.9 ps (FF); shift: setup +928.0 ps, hold +11.5 ps | signoff-1, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 107.6 ps (SS), slew 196.9 ps (TT); latency 405 to 763 ps (SS) | signoff-1 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | signoff-1 bench |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | signoff-2 |
+| clock, top | as above, both modes | setup -51.3 ps (SS, 8 endpoints on `p_ready`), recovery -94.2 ps (`rst_n` into the `reg_clk` reset synchronizer), hold -5.9 ps (SS), -5.5 ps (FF, 7 endpoints); SIGNOFF OPEN | signoff-2 |
+| flat timing, both levels | as above | func: setup -125.8 ps (SS, `rst_n` into the `reg_clk` reset synchronizer; -83.0 ps on `p_ready`), hold -5.9 ps (SS), -5.5 ps (FF); shift: setup +962.1 ps, hold +10.9 ps | signoff-2, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 74.1 ps (SS), slew 136.7 ps (TT); latency 407 to 699 ps (SS) | signoff-2 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | signoff-2 bench |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 6.62% (VDD), 5.48% (VSS) at a register file | signoff-1 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 0.3% (before recovery) | signoff-1, `make vt-mix` |
-| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (before recovery) | signoff-1, `make leakage` |
-| tile utilization | 58% at the start | 58.8% at floorplan, 68.4% routed | floorplan check, signoff-1 |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 4.60% (VDD), 4.73% (VSS) at the register files | signoff-2 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 0.9%, RVT 0.3% (no recovery in this run); after the Vt swap on signoff-1's databases: tile RVT 68.9%, top RVT 88.9% | signoff-2, `make vt-mix`; trials vt-tile-1, vt-top-1 |
+| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); after the Vt swap: tile 0.015 mW, the top's own cells 0.076 to 0.030 mW | signoff-2, `make leakage`; trials vt-tile-1, vt-top-1 |
+| tile utilization | 58% at the start | 58.8% at floorplan, 68.4% routed | floorplan check, signoff-2 |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge | 218.7 x 437.4 um (95,659 um2) | signoff-1 |
-| cells | tile about 26,000, top about 14,000 of its own | tile 18,118 synthesized (19,679 placed), top 26,914 synthesized (42,064 placed); 164,172 at both levels | signoff-1 |
-| routing | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations, DRC clean outside the stock rules | signoff-1 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists | signoff-1, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | tile 96.7% / 95%, 100% lines and branches; top 96.7% / 90%, 100% lines, 99.5% branches | signoff-1 |
+| outline | 2:1, long west edge | 218.7 x 437.4 um (95,659 um2) | signoff-2 |
+| cells | tile about 26,000, top about 14,000 of its own | tile 18,118 synthesized (19,679 placed), top 26,914 synthesized (42,007 placed); 164,172 at both levels | signoff-2 |
+| routing | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations, DRC clean outside the stock rules, LVS clean | signoff-2 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists | signoff-2, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | tile 96.7% / 95%, 100% lines and branches; top 96.7% / 90%, 100% lines, 99.5% branches | signoff-2 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
 GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS, routed with no overflow and
-no router or DRC violation, with a complete `signoff` run in which bench, gatesim, equivalence
-(after the configuration fixes of the rerun), crossings, LVS, DRC, grid and levels pass; the
-scan shift through every chain of both levels; the hand-off views.
+no router, DRC or LVS violation, with a complete `signoff` run in which bench, gatesim,
+equivalence, structure, crossings, grid, routing and levels pass; the scan shift through every
+chain of both levels; the hand-off views; one `make signoff` from a clean checkout from end to end.
 
 Open, each in `tb/pending` with its figure: the top's timing (setup on `p_ready` into the output
-bank's clock gates, the `rst_n` recovery and its crossing into `reg_clk`, hold misses at FF), its
-clock tree (port skew and clock slew; the designed spine is not built), 197 slew misses and one
-unbuffered scan port, the top's static IR drop (6.6% against 2.7%), the Vt mix and the leakage
-recovery ECO at both levels, and flat timing. `make signoff` has not yet run from end to end in
-one go. The design is therefore not signed off.
+bank's clock gates, the `rst_n` crossing into `reg_clk`, a few hold misses), its clock tree (port
+skew and clock slew at lone registers; the designed spine is not built), 107 slew misses, the
+top's static IR drop (4.7% against 2.7%), the Vt mix and leakage at both levels (the recovery by Vt
+swap is in the flow since commit `a27d8c4` but has run only as a trial), and flat timing. The
+design is therefore not signed off. Work after run signoff-2, not yet in a full pass: the Vt swap
+at both levels and the output bank's gates clocked later (`runs/leakage-recovery.rst`,
+`runs/spadefish_smx-cts.rst`).
 
 ## RTL freeze
 
@@ -104,7 +107,8 @@ modes at SS and FF (`flat-timing`), the scan shift through every chain of both l
 (`scan-shift`), the Vt mix (`vt-mix`) and TT leakage (`leakage`), and the hand-off views
 (`handoff`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff`). Every step
 runs, and the target fails at the end if any failed. From an empty build folder it takes about
-four hours on this 15-core machine, over an hour of it in the top's detailed routing (signoff-1).
+four hours on this 15-core machine, over an hour of it in the top's detailed routing (signoff-1
+and signoff-2).
 Tile utilization and the channels between tiles are held by the floorplan check of `make
 check`, and the skew at the port registers is measured by the `clocks` check of `signoff`
 itself, so the project has no script of its own for it.
