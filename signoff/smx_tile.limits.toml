@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 45.792 x 86.4 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3957

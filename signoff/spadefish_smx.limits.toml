@@ -100,13 +100,21 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 # Throughput: one 128x128 key tile every 256 cycles at 8 lanes per tile,
-# which is lanes x 8 scores per cycle at 6 or 7 lanes
+# which is lanes x 8 scores per cycle at 6 or 7 lanes. A key tile takes whole
+# cycles, 342 at 6 lanes (2,052) and 293 at 7 (2,051); at 8 lanes only 256
+# cycles (2,048) passes, since 257 gives 2,056.
 [[goal]]
 figure = "tile_cycles_x_lanes"
 value = "bench_tile_cycles * bench_lanes"
-max = 2048
+max = 2054
 
 [[goal]]
 figure = "bench_lanes"
 min = 6
 max = 8
+
+# Outline at RTL freeze: 218.7 x 437.4 um, the 2:1 rectangle that the SRAM
+# block, the tile array with 12 um channels and the west port strip give
+[[goal]]
+figure = "die_area_um2"
+max = 95660
