@@ -630,11 +630,12 @@ the reference for the port budgets.
 ``reg_clk`` is a small tree at the north end for the register port. It meets ``clk`` only through
 two-flop synchronizers (``smx_sync``).
 
-``rst_n`` has no port register. It goes only to the asynchronous pins of the two reset
-synchronizers, one on ``clk`` and one on ``reg_clk``, and like every port its budget of half a
-core period counts from the registers' mean arrival. The path into the ``reg_clk`` synchronizer
-also falls under the one-core-period bound on crossings, and from the mean arrival (about 530 to
-680 ps at SS) that bound leaves it too little time. This is open.
+``rst_n`` and ``reg_rst_n`` have no port registers. In ``func`` each goes only to the
+asynchronous pins of its reset synchronizers (``rst_n`` to one on ``clk`` and one on ``reg_clk``,
+``reg_rst_n`` to one on ``reg_clk``), since ``scan_mode`` at 0 blocks the test bypass. They are
+therefore asynchronous inputs with no input delay. Each is bounded by one core period from the pin
+(``set_max_delay -ignore_clock_latency`` of 1111 ps, no hold check), and the synchronizers time the
+release. In ``shift`` both are held high and keep their budget of half a period.
 
 Every pipeline register is clock-gated by its stage enable through ``smx_clock_gate`` (ICGx1, test
 enable on ``scan_en``). The clock uncertainty is 35 ps for setup and 8 ps for hold. Setup is checked

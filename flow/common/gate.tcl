@@ -58,7 +58,34 @@ if {"setup" in $checks} {
     }
   }
   set open_names [lmap pin $open_scan {string map {\\ {}} $pin}]
+
+  # Asynchronous inputs have no input delay, only a bound from the pin (set_max_delay), which
+  # the timer must report for each of them
+  set async_inputs [expr {[info exists ::env(ASYNC_INPUTS)] ? $::env(ASYNC_INPUTS) : {}}]
+  foreach port $async_inputs {
+    if {[get_ports -quiet $port] eq ""} {
+      fail "asynchronous input $port is not a port"
+      continue
+    }
+    set path [find_timing_paths -from [get_ports $port] -path_delay max]
+    if {[llength $path] == 0 || [get_property [lindex $path 0] endpoint] eq ""} {
+      fail "asynchronous input $port has no bounded path"
+    }
+  }
+
   dict for {heading names} $problems {
+    if {[string match "*missing set_input_delay*" $heading]} {
+      set kept {}
+      foreach name $names {
+        if {$name ni $async_inputs} {
+          lappend kept $name
+        }
+      }
+      set names $kept
+      if {[llength $names] == 0} {
+        continue
+      }
+    }
     if {[string match "*unconstrained endpoints*" $heading] && "chains" ni $checks} {
       set others {}
       foreach name $names {

@@ -51,6 +51,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 # Constraints for the gates
 export FUNC_SDC = $(TOP_FLOW_DIR)/func.sdc
 export SHIFT_SDC = $(TOP_FLOW_DIR)/shift.sdc
+# Inputs bounded by set_max_delay alone in func
+export ASYNC_INPUTS = rst_n reg_rst_n
 
 # Floorplan
 # The die and core follow from the tile's size in floorplan.tcl, and every macro is placed by

@@ -69,12 +69,19 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 2000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# Resets and scan, half a period
-set core_side [get_ports {rst_n scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+# Resets
+# Both resets enter only their two-flop reset synchronizers in this mode (scan_mode at 0 blocks
+# the test bypass), so they are asynchronous inputs. Each keeps a one-period bound from the pin,
+# and their release is timed by the synchronizers, not by an input delay on a clock.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Scan, half a period
+set core_side [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max 555.5 $core_side
 set_input_delay {*}$core -min 0 $core_side
-set_input_delay {*}$register -max 2000 [get_ports {reg_rst_n scan_in[8]}]
-set_input_delay {*}$register -min 0 [get_ports {reg_rst_n scan_in[8]}]
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[8]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
 set core_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 555.5 $core_chains
 set_output_delay {*}$core -min 0 $core_chains
@@ -82,7 +89,7 @@ set_output_delay {*}$register -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 
 # Crossings between clk and reg_clk
-# clk to reg_clk: done and rst_n pass two-flop synchronizers and the read data waits for done,
+# clk to reg_clk: done passes a two-flop synchronizer and the read data waits for done,
 # so one core period from launch to capture bounds them
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are unrelated, so a hold check between them means nothing
