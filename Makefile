@@ -13,10 +13,10 @@ SIGNOFF_TOP_CORES ?= 14
 include flow/smx_tile.mk
 include flow/spadefish_smx.mk
 
-.PHONY: check model-test reset-x reset-x-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
+.PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -28,6 +28,15 @@ reset-x:
 
 reset-x-fault:
 	! tests/reset_x/run.sh --fault \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with the planted fault the check gave \1 passes and \2 failures/'
+
+# The 32-bit counters preloaded near their wrap by the bench, on the RTL. With the expected
+# STALL_CYCLES one too high the same run must fail.
+counter-wrap:
+	tests/counter_wrap/run.sh
+
+counter-wrap-fault:
+	! tests/counter_wrap/run.sh --fault \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with the planted fault the check gave \1 passes and \2 failures/'
 
 function-tile:

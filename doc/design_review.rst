@@ -221,5 +221,5 @@ Plan
      - minor
      - Fixed. The buffer read of every key tile, not only one with ``first``, waits until its bank
        has finished its readout, which changes nothing for well-formed traffic.
-     - stat_hold run for a first key tile; no run sends a key tile without ``first`` after a last
-       one (listed in tb/pending)
+     - stat_hold run, for a first key tile and, after a reset, for a key tile without ``first``
+       after two blocks of one last key tile each with ``stat_ready`` held low

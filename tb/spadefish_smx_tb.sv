@@ -126,6 +126,7 @@ module spadefish_smx_tb;
   bit p_hold = 1'b0;
   int p_hold_marks [$];
   bit stat_hold = 1'b0;
+  int stat_hold_at = -1;
   int p_run = 0;
   int stat_run = 0;
 
@@ -152,6 +153,7 @@ module spadefish_smx_tb;
   int stat_index = 0;
   int stat_end = 0;
   longint stat_count = 0;
+  longint stat_taken_cycle = 0;
 
   bit hold_after_block = 1'b0;
   int hold_stat_target = 0;
@@ -400,6 +402,11 @@ module spadefish_smx_tb;
             fail($sformatf("statistics word %0d has nonzero upper bits %06h", stat_index, stat_data[63:41]));
           end
           stat_index++;
+          stat_taken_cycle = cycle;
+          if (stat_index == stat_hold_at) begin
+            stat_hold = 1'b1;
+            stat_hold_at = -1;
+          end
         end
       end
 
@@ -1231,6 +1238,61 @@ module spadefish_smx_tb;
     reg_expect(ADDRESS_KEY_TILES, tiles, "KEY_TILES");
     reg_expect(ADDRESS_STAT_ROWS, rows, "STAT_ROWS");
     expect_errors(0, tiles, "no flags in the workload");
+    test_missing_first();
+  endtask
+
+  // Blocks A and B of one key tile each, then key tile C without first, which opens a block on
+  // A's bank. C must not start its buffer read until the last word of A has been taken, and then
+  // merges with A's statistics.
+  task automatic test_missing_first();
+    int tiles;
+    int rows;
+    longint scores_before;
+    longint last_word_cycle;
+    load_case("missing_first", 0, 0, tiles, rows);
+    if (tiles != 3 || rows != 3 * 128 || !tile_is_last(0) || !tile_is_last(1) || score_memory[2 * 256][1032]) begin
+      fail("setup: missing_first is not two single-tile blocks and a key tile without first");
+    end
+    reset_both();
+    scores_before = score_count;
+    stat_hold = 1'b1;
+    expect_tiles(0, tiles);
+    expect_stats(0, rows);
+    send_tiles(0, tiles);
+
+    // Readout of A held from its first word
+    wait_p_index(2 * 256, 4000);
+    wait_cycles(600);
+    if (p_index != 2 * 256) fail($sformatf("%0d P beats with the readout of block A held, expected %0d", p_index, 2 * 256));
+    if (stat_index != 0) fail("statistics word taken while stat_ready was low");
+    if (score_count - scores_before != 3 * 256) begin
+      fail($sformatf("%0d score beats taken, expected %0d", score_count - scores_before, 3 * 256));
+    end
+    reg_expect(ADDRESS_STATUS, 32'h09, "STATUS with key tile C waiting for the readout of block A");
+    reg_expect(ADDRESS_KEY_TILES, 2, "KEY_TILES with key tile C waiting");
+
+    // All words of A but the last
+    stat_hold_at = 127;
+    stat_hold = 1'b0;
+    for (int waited = 0; waited < 2000 && stat_index < 127; waited++) @(posedge clk);
+    wait_cycles(300);
+    if (stat_index != 127) fail($sformatf("readout stopped at word %0d, expected 127", stat_index));
+    if (p_index != 2 * 256) fail($sformatf("key tile C gave P beats with the last word of block A still held (%0d)", p_index - 2 * 256));
+    reg_expect(ADDRESS_KEY_TILES, 2, "KEY_TILES with one word of block A held");
+
+    // Last word of A, then C runs
+    stat_hold = 1'b0;
+    for (int waited = 0; waited < 200 && stat_index < 128; waited++) @(posedge clk);
+    last_word_cycle = stat_taken_cycle;
+    wait_done(4000, "key tile without first after the readout");
+    if (tile_start_cycle[2] <= last_word_cycle) begin
+      fail($sformatf("key tile C left at cycle %0d, before the last word of block A at cycle %0d", tile_start_cycle[2], last_word_cycle));
+    end
+    $display("key tile without first: first P beat %0d cycles after the last word of its bank", tile_start_cycle[2] - last_word_cycle);
+    expect_quiet(100);
+    reg_expect(ADDRESS_KEY_TILES, tiles, "KEY_TILES after key tile C");
+    reg_expect(ADDRESS_STAT_ROWS, rows, "STAT_ROWS after key tile C");
+    expect_errors(0, tiles, "no flags in missing_first");
   endtask
 
   // One clearing write or read of ERROR against one duplicate beat, taken delta edges after the first clk edge that

@@ -458,6 +458,34 @@ def specials_case():
     return tiles
 
 
+def missing_first_case():
+    """Query blocks A and B of one key tile each, then a key tile without first.
+
+    The third key tile opens a query block on A's bank and merges with A's statistics. B's rows have
+    means of 30 to 60, well above A's, so a merge with B's bank would show in every row.
+    """
+    rng = random.Random(8)
+    block_a = [workload_row(rng, row, causal=False) for row in range(128)]
+    block_b = [[normal(rng, rng.uniform(30.0, 60.0), 2.0) for _ in range(128)] for _ in range(128)]
+
+    # rows that rise, fall far below A's maximum, or stay masked
+    rows = []
+    for row in range(128):
+        kind = row % 8
+        if kind == 3:
+            rows.append(row_constant(MINUS_INF))
+        elif kind == 7:
+            rows.append(row_half_masked(rng, row // 8 % 2))
+        else:
+            low, high = ((-12.0, 12.0), (-60.0, -30.0), (20.0, 40.0))[kind % 3]
+            mean = rng.uniform(low, high)
+            rows.append([normal(rng, mean, rng.uniform(0.3, 3.0)) for _ in range(128)])
+
+    return [beats_of(words_from_rows(block_a), 1, 1, address_order()),
+            beats_of(words_from_rows(block_b), 1, 1, shuffled_order(rng)),
+            beats_of(words_from_rows(rows), 0, 1, reversed_order())]
+
+
 DUPLICATE_TRIALS = 24
 
 
@@ -604,7 +632,8 @@ def main():
     total = 0
     chunks = {}
     for name, builder in (("workload", workload_case), ("after_reset", after_reset_case),
-                          ("specials", specials_case), ("rows", rows_case)):
+                          ("specials", specials_case), ("rows", rows_case),
+                          ("missing_first", missing_first_case)):
         size, chunks[name] = write_case(name, builder())
         total += size
 

@@ -71,15 +71,36 @@ simulated=$(cat "$work/simulated.txt")
 # Build
 # The tile is verilated once as a block of its own, as the eight flattened copies take Verilator
 # several minutes. Optimization is turned down because the shift itself runs in seconds.
+build_failed() {
+  keep=1
+  grep -m 10 -i -E 'error|killed' "$work/verilator.log" || true
+  echo "Verilator failed, see $work/verilator.log"
+  exit 1
+}
 hierarchy=()
 if [ -n "$tile" ]; then
   printf '`verilator_config\nhier_block -module "smx_tile"\n' > "$work/tile.vlt"
   hierarchy=(--hierarchical "$work/tile.vlt")
 fi
-verilator --binary --timing -j 4 --top-module scan_tb --Mdir "$work/obj" -Wno-fatal -Wno-lint -Wno-style \
-  -fno-dfg --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "${hierarchy[@]}" \
+MAKEFLAGS= verilator --main --exe --timing --top-module scan_tb --Mdir "$work/obj" -Wno-fatal -Wno-lint -Wno-style \
+  -fno-dfg --output-split 5000 "${hierarchy[@]}" \
   "$work/scan_tb.sv" "$simulated" ${tile:+"$tile"} "$work/cells.v" "${models[@]}" > "$work/verilator.log" 2>&1 \
-  || { grep -m 10 -i -E 'error|killed' "$work/verilator.log" || true; echo "Verilator failed"; exit 1; }
+  || build_failed
+
+# Verilator's makefile for a hierarchy makes a block's wrapper and its makefile by one rule with two
+# targets, so a parallel make runs that rule twice, and two verilations of the tile write one folder
+# at once while the compile or the top's verilation reads it. We verilate serially (Verilator does it
+# without --build, and the first make below does it for versions that don't) and only compile in
+# parallel. MAKEFLAGS is cleared so that a calling make's job server cannot run the verilation in
+# parallel.
+optimization=(OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0)
+if [ -n "$tile" ]; then
+  MAKEFLAGS= make -j 1 -C "$work/obj" -f Vscan_tb_hier.mk hier_verilation >> "$work/verilator.log" 2>&1 || build_failed
+  MAKEFLAGS= make -j 4 -C "$work/obj" -f Vscan_tb_hier.mk hier_build "${optimization[@]}" >> "$work/verilator.log" 2>&1 \
+    || build_failed
+else
+  MAKEFLAGS= make -j 4 -C "$work/obj" -f Vscan_tb.mk "${optimization[@]}" >> "$work/verilator.log" 2>&1 || build_failed
+fi
 
 # Shift
 (cd "$work" && ./obj/Vscan_tb > simulation.log 2>&1) \
