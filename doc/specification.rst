@@ -782,6 +782,15 @@ over the SRAM block, and that is where the grid would be strengthened if the top
 budget. The drop itself is measured by the ir check of the top's sign-off run with these feed
 points.
 
+The estimate missed where the drop lies. Run signoff-2 read 4.60% on VDD and 4.73% on VSS at the
+register files, and a trace of that run by layer (``scripts/ir_trace.py``) put two thirds of it in
+M8 and M9. The bump rows are 25 um apart, while the M8 straps had a pitch of 21.6 um, so a bump
+between two straps sent its whole current along a 1.6 um M9 strap (0.25 ohm a micron) to the next
+crossing, and only one M8 strap of each rail reached each register file. The M8 straps now come
+in pairs every 10 um, placed so that a strap of each rail lies under every bump row of that rail.
+On signoff-2's layout with only the grid rebuilt, the ir check read 2.23% on VDD and 1.95% on VSS
+(trial ir-2 in runs/spadefish_smx-ir.rst). The same density without that alignment read 2.96%.
+
 Threshold voltage plan
 ======================
 

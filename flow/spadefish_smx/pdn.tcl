@@ -17,8 +17,20 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+
+# M8 pairs every 10 um, placed so that every bump row has a strap of its own rail right under it.
+# A bump's current then drops into M8 at its feed point instead of running along a 1.6 um M9
+# strap to the next crossing, which cost up to 12 mV at the register files. The rows are laid out as in
+# scripts/bump_sources.tcl: 25 um apart, centred on the die, VDD first. pdngen puts the ground
+# strap first in a pair, and the offset is to its centre.
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_height [expr {double([[[ord::get_db_block] getDieArea] dy]) / $units}]
+set bump_rows [expr {int(floor(($die_height - 16.0) / 25.0 + 1e-6)) + 1}]
+set vss_row [expr {($die_height - ($bump_rows - 1) * 25.0) / 2 + 25.0}]
+set core_y0 [lindex [dict get $geometry core] 1]
+set m8_offset [format %.3f [expr {fmod($vss_row - $core_y0, 10.0)}]]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m8_offset
 
 # Extra M9 straps halve the pitch over the SRAM block, which draws most of the top's current
 lassign [dict get $geometry core] core_x0
