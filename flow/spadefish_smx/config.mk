@@ -86,6 +86,11 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_links.tcl
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# scan_enable_tree.tcl: leaves of at most 20 pins on a BUFx4f, nodes of 8 on a BUFx8
+export SCAN_ENABLE_LEAF_FANOUT = 20
+export SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Timing repair

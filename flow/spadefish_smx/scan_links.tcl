@@ -26,3 +26,6 @@ for {set i 0} {$i < 8} {incr i} {
 # Chain 8 ends on scan_out[8] itself, which run signoff-1 found driven straight by the chain's
 # last flop: the common port buffers give it one beside the pin, as in the tile.
 source $::env(TOP_FLOW_DIR)/../common/scan_port_buffers.tcl
+
+# Scan enable fanout as a tree by location
+source $::env(TOP_FLOW_DIR)/scan_enable_tree.tcl
