@@ -58,18 +58,15 @@ TILE_ROUTE_CORES = 12
 define tile_route
 	$(TILE_FLOW) do-5_1_grt
 	$(TILE_FLOW) NUM_CORES=$(TILE_ROUTE_CORES) do-5_2_route
-	$(TILE_FLOW) do-5_3_fillcell
-	$(tile_recover)
+	$(TILE_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile_gate,5_route,sdc setup chains placement,1)
 endef
 
-# Leakage recovery by Vt swap on the routed database (5_3_fillcell to 5_5_vt), which becomes
-# 5_route for the final stage, so that the views carry the swapped cells
+# Leakage recovery by Vt swap, a stage of its own on the closed tile (5_route to 5_5_vt). The
+# signed-off design does not take it in: the recovery starts from that design.
 define tile_recover
 	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
-	  VT_IN=5_3_fillcell VT_OUT=5_5_vt $(VT_SETTINGS)
-	cp $(TILE_RESULTS)/5_5_vt.odb $(TILE_RESULTS)/5_route.odb
-	$(TILE_FLOW) do-5_route.sdc
-	$(call tile_gate,5_route,sdc setup chains placement,1)
+	  VT_IN=5_route VT_OUT=5_5_vt $(VT_SETTINGS)
 endef
 
 # Fill and the last repair buffers join the supplies only in the final stage, so the

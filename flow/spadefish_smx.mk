@@ -63,26 +63,29 @@ define top_route
 	$(TOP_FLOW) do-5_1_grt
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	$(TOP_FLOW) do-5_3_fillcell
-	$(top_recover)
+	$(top_eco)
 endef
 
-# Leakage recovery by Vt swap on the routed database (5_3_fillcell to 5_5_vt), which becomes
-# 5_route for the final stage
-define top_recover
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
-	  VT_IN=5_3_fillcell VT_OUT=5_5_vt VT_SDC=$(TOP_PROJECT)/flow/spadefish_smx/flow.sdc $(VT_SETTINGS)
-	cp $(TOP_RESULTS)/5_5_vt.odb $(TOP_RESULTS)/5_route.odb
+# Slew and hold ECO on the routed and filled database (5_3_fillcell to 5_4_eco) by Vt swaps,
+# which becomes 5_route for the final stage. A hold swap keeps at least TOP_ECO_SETUP_GUARD ps of
+# setup slack on the cell it slows.
+TOP_ECO_HOLD_MARGIN = 3
+TOP_ECO_SETUP_GUARD = 50
+
+define top_eco
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
+	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD)
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_route.sdc
 	$(call top_gate,5_route,sdc setup chains placement,1)
 endef
 
-# Hold, slew and capacitance ECO on the routed database (5_3_fillcell to 5_4_eco). Not part of
-# the flow: its one trial (top-eco-1 in runs/) did not converge in detailed routing.
-TOP_ECO_HOLD_MARGIN = 20
-
-define top_eco
-	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+# Leakage recovery by Vt swap, a stage of its own on the closed top (5_route to 5_5_vt). The
+# signed-off design does not take it in: the recovery starts from that design.
+define top_recover
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
+	  VT_IN=5_route VT_OUT=5_5_vt VT_SDC=$(TOP_PROJECT)/flow/spadefish_smx/flow.sdc $(VT_SETTINGS)
 endef
 
 define top_finish
@@ -128,7 +131,7 @@ top-route: | $(TOP_RESULTS)/4_cts.odb
 top-recover: | $(TOP_RESULTS)/5_route.odb
 	$(top_recover)
 
-top-eco: | $(TOP_RESULTS)/5_route.odb
+top-eco: | $(TOP_RESULTS)/5_3_fillcell.odb
 	$(top_eco)
 
 top-finish: | $(TOP_RESULTS)/5_route.odb

@@ -1,9 +1,8 @@
-# ECO on the routed top: hold, slew and capacitance
-#
-# Reads the routed and filled database ECO_IN (5_3_fillcell), extracts its wires and reads them
-# into each corner, repairs slew and capacitance and then hold to ECO_HOLD_MARGIN (ps), legalises
-# only the new and resized cells, reroutes the nets whose pins changed or moved, fills again, and
-# writes ECO_OUT. Its input is never overwritten, so the stage repeats.
+# ECO on the routed top: slew and hold by Vt swaps alone
+# The flavours of a cell share its footprint and pins, so a swap moves no cell and changes no
+# wire, and nothing is routed again. A first version inserted hold buffers and rerouted their
+# nets, and its detailed routing took up every net of the top and did not converge, with only 87
+# nets to route (trials top-eco-1 and top-eco-2 in runs/spadefish_smx-eco.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TOP_FLOW_DIR)/../common/routed_parasitics.tcl
@@ -16,94 +15,149 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC)
 set_propagated_clock [all_clocks]
 
-proc report_figures {label} {
-  report_routed_figures ECO $label
-  report_check_types -max_slew -max_capacitance -violators -max_count 10
+read_routed_parasitics $::env(ECO_OUT)
+report_routed_figures ECO before
+report_check_types -max_slew -max_capacitance -violators -max_count 10
+
+# Margins in the constraints' unit, ps
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_guard $::env(ECO_SETUP_GUARD)
+
+# Flavours from fast to slow
+set flavours {SL L R}
+
+proc twin {cell step} {
+  global flavours
+  set ref [get_property $cell ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $ref -> base flavour]} {
+    return ""
+  }
+  # The kit's RVT fast views of these lack arcs that the other flavours have
+  if {[regexp {^(XOR|XNOR|HA)} $base]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $flavours]} {
+    return ""
+  }
+  return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_[lindex $flavours $index]] 0]
 }
 
-read_routed_parasitics $::env(ECO_OUT)_before
-report_figures before
-
-# Cells as routed
-set before [dict create]
+# Cells that drive a clock net keep their flavour
+set clock_drivers [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
-
-# Repair: the hold delay cells are freed as in the tree's repair
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10 -verbose
-
-# Only new and resized cells move: every other placed cell is locked while they are legalised
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      dict set clock_drivers [string map {\\ {}} [$inst getName]] 1
+    }
   }
 }
-puts "ECO cells new or resized: [llength $changed]"
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+proc clock_cell {cell} {
+  global clock_drivers
+  return [dict exists $clock_drivers [get_full_name $cell]]
+}
+
+proc setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Slew: the driver of each pin over its limit takes the next faster flavour
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -max_count 100000
+  set text [utl::teeStringEnd]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
-}
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set count 0
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set faster [twin $cell -1]
+    if {$faster ne "" && ![clock_cell $cell]} {
+      replace_cell $cell $faster
+      incr count
+    }
+  }
+  puts "ECO slew round $round: [dict size $drivers] drivers over, $count swapped faster"
+  incr slew_swaps $count
+  if {$count == 0} {
+    break
   }
 }
-puts "ECO nets to route again: [dict size $nets], wires removed: $destroyed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+# Hold: on each path under the margin, the data-path cell with the most setup slack takes the
+# next slower flavour, as long as its setup slack stays above the guard
+set hold_swaps 0
+for {set round 1} {$round <= 12} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  # The paths are read in full before any swap, since a swap invalidates them
+  set path_cells {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend path_cells $cells
+  }
+  set chosen [dict create]
+  foreach cells $path_cells {
+    set best ""
+    set best_slack 0
+    foreach name $cells {
+      set cell [get_cells $name]
+      if {[twin $cell 1] eq "" || [clock_cell $cell]} {
+        continue
+      }
+      set slack [setup_slack $cell]
+      if {$slack > $setup_guard && ($best eq "" || $slack > $best_slack)} {
+        set best $cell
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen [get_full_name $best] 1
+    }
+  }
+  set count 0
+  foreach name [dict keys $chosen] {
+    set cell [get_cells $name]
+    replace_cell $cell [twin $cell 1]
+    incr count
+  }
+  puts "ECO hold round $round: [llength $paths] endpoints under $hold_margin ps, $count swapped slower"
+  incr hold_swaps $count
+  if {$count == 0} {
+    break
+  }
 }
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
+puts "ECO swaps: $slew_swaps faster for slew, $hold_swaps slower for hold"
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-read_routed_parasitics $::env(ECO_OUT)_after
-report_figures after
+report_routed_figures ECO after
+report_check_types -max_slew -max_capacitance -violators -max_count 10
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
