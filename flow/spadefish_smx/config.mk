@@ -104,14 +104,18 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Clock tree
-# The tree builder takes the tiles' insertion delay from their views' clock tree arcs. The
-# SRAMs come off the tree before it is built and go onto its ungated leaves after, and timing
-# is repaired only once the constraints have been read again against the tree.
+# cts_pre.tcl lays a spine from the north clk pin down the channel between the tile columns and
+# takes the macro clock pins off; the tree builder then buffers only the spine's taps and the
+# clock gates' outputs. clock_tree.tcl (from cts_post.tcl) balances the sink groups, hangs the
+# macro pins at their planned arrivals, and clocks the gates on p_ready at the mean arrival less
+# READY_GATE_LEAD ps. Timing is repaired only once the constraints have been read again against
+# the tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TREE_SDC = $(TOP_FLOW_DIR)/flow.sdc
+export READY_GATE_LEAD = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
