@@ -9,6 +9,10 @@ source $::env(TOP_FLOW_DIR)/../common/routed_parasitics.tcl
 
 load_design $::env(ECO_IN).odb 5_1_grt.sdc
 set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Constraints as the tree's repair read them
 set ::clock_tree_built 1
@@ -160,4 +164,21 @@ report_check_types -max_slew -max_capacitance -violators -max_count 10
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+# Write
+# OpenRCX reorders the wires it extracts and drops the detailed router's patches with them, so the
+# swaps go onto a fresh read of ECO_IN, not into the database in memory.
+set swaps [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters_before [$inst getName]] ne $master} {
+    dict set swaps [$inst getName] $master
+  }
+}
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/$::env(ECO_IN).odb
+set fresh_block [[$fresh getChip] getBlock]
+dict for {name master} $swaps {
+  [$fresh_block findInst $name] swapMaster [$fresh findMaster $master]
+}
+odb::write_db $fresh $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+puts "ECO wrote $::env(ECO_OUT).odb: [dict size $swaps] swaps on the wires of $::env(ECO_IN).odb"
