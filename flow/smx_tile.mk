@@ -95,7 +95,7 @@ define tile_views
 	$(call tile_view,fast)
 endef
 
-.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-recover tile-finish tile-views tile-clean
+.PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-recover tile-recover-fault tile-finish tile-views tile-clean
 
 tile: tile-place tile-cts tile-route tile-finish tile-views
 
@@ -119,6 +119,11 @@ tile-route: | $(TILE_RESULTS)/4_cts.odb
 
 tile-recover: | $(TILE_RESULTS)/5_route.odb
 	$(tile_recover)
+
+# The recovery handed a database that does not exist must fail
+tile-recover-fault:
+	! $(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt_fault \
+	  VT_IN=no_such VT_OUT=5_5_vt_fault $(VT_SETTINGS)
 
 tile-finish: | $(TILE_RESULTS)/5_route.odb
 	$(tile_finish)

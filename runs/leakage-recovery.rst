@@ -90,3 +90,68 @@ Decision
 The swap goes into both levels' flows after the fill of the routed database (``tile_route`` and
 ``top_route``), so that the tile's views carry its RVT cells and the top is timed against them.
 No full pass has run with it yet: the figures of run signoff-2 are from before recovery.
+
+vt-tile-2
+=========
+
+The script rewritten: candidates are ranked by TT leakage gained (the Liberty's state average,
+since the kit's TT views have no ``cell_leakage_power``) per ps of SS setup slack lost with the 5%
+derate, the loss measured with every candidate swapped at once, and swapped in 8 rounds down the
+ranking (``VT_ROUNDS``). SLVT cells step to LVT and then to RVT. A round puts back the
+worst-ranked half of the cells whose slack fell under the repair's setup margin (0 ps, from
+``SETUP_SLACK_MARGIN``) until none is left, then every swapped cell near a setup endpoint at SS, a
+hold endpoint at either corner under the 10 ps hold margin, or a slew, that is new or worse than
+before. It keeps in their flavours the clock cells and the tree's dummy loads, XOR, XNOR and half
+adders, the running-sum loop, the max broadcast into the tile and on to the lanes, the cells that
+load their nets, and the registers on the clock path of the port budgets' reference pin.
+
+It ran on run closure-1's tile database (commit c22a9bc), ``5_route.odb`` copied to the build
+folder: ``make tile-recover ORFS_CORES=2``, 4 min 41 s. The script's lines::
+
+    VT clock cells kept: 465 drive a clock net, 136 dummy loads
+    VT running-sum loop: 642 cells, 2128 on its nets, kept in their flavours
+    VT max broadcast into the tile: 102 cells, 248 on its nets, kept in their flavours
+    VT max broadcast to the lanes: 535 cells, 1574 on its nets, kept in their flavours
+    VT misses before: 0 setup, 49 hold, 0 slew
+    VT step 1: 15338 candidates
+    VT swaps: 14159 (L to R 14156, SL to R 2, SL to L 1), 565 taken back on the way
+    VT LVT cells left: 482 clock cells, 2479 XOR, XNOR or HA, 1261 on the critical structures,
+      0 without a slower twin that leaks less, 615 short of SS slack, 565 taken back
+    VT stopped: 615 cells have SS slack under their loss plus the 0 ps margin (median slack
+      6.5 ps, 90th percentile 15.4 ps, median loss 15.8 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - smx_tile
+     - before
+     - after
+   * - SLVT, LVT, RVT share of 19,679 cells
+     - 0.2%, 99.4%, 0.5%
+     - 0.1%, 27.5%, 72.4%
+   * - TT leakage, Liberty state average (timer)
+     - 0.03026 mW (0.02223)
+     - 0.01428 mW (0.00984)
+   * - worst setup at SS, hold at FF
+     - +54.8 ps, +8.4 ps
+     - +0.1 ps, +8.6 ps
+   * - endpoints under 10 ps: setup at SS, hold at either corner
+     - 0, 49
+     - 48, 6
+
+A second session on ``5_5_vt.odb`` gave the same slacks, ``scripts/vt_mix.tcl`` passed (before, RVT
+failed at 0.5%), ``scripts/leakage.tcl`` gave the figures above, and the flow's gate passed in
+both modes. The worst setup paths through the running-sum loop and to the lanes kept their 257.7
+and 480.7 ps; the one from the ``bc_*`` ports went from 178.9 to 178.7 ps. In shift mode hold
+went from 38.8 to 54.8 ps at FF. Cells, nets and special nets written out as DEF match those of
+``5_route.odb`` but for the flavour of the 14,159 swapped cells. Sign-off did not run on it: with
+0.1 ps left at SS, and the script within 0.7 ps of sign-off in vt-tile-1, it may miss.
+
+OpenRCX reorders the wires it extracts, and a database written after it lost all 27,820 of the
+detailed router's patch rectangles on this tile, so the script now puts its swaps onto a fresh
+read of ``VT_IN``. vt-tile-1 and vt-top-1 wrote theirs after the extraction. The top's routed ECO
+(``flow/spadefish_smx/eco.tcl``) did too and was changed in the same way (commit b2b702e).
+
+``make tile-recover-fault`` hands the script a database that does not exist, which must fail::
+
+    VT FAIL no database .../results/asap7/smx_tile/base/no_such.odb

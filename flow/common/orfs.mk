@@ -14,7 +14,7 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME=$(2) \
   NUM_CORES=$(ORFS_CORES) DONT_USE_CELLS='$(ORFS_DONT_USE)'
 
-# Leakage recovery by Vt swap (flow/common/vt_recover.tcl): rounds at these setup slack
-# thresholds (ps), and no path that a swap touches ends below 25 ps, or below its own slack when
-# that was lower
-VT_SETTINGS = VT_KEEP_PS=25 VT_THRESHOLDS_PS='200 120 80'
+# Leakage recovery by Vt swap (flow/common/vt_recover.tcl): the candidates, ranked by TT leakage
+# gained per ps of SS setup slack lost, are swapped in this many rounds down the ranking. Setup
+# and hold keep the margins of the level's repair (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN).
+VT_SETTINGS = VT_ROUNDS=8
