@@ -252,3 +252,117 @@ and capacitance went into pass 2.
 
 An earlier version of this record compared these trials with top-cts-2's log line of 4,278 hold
 buffers and judged top-cts-5 by it; the counts above replace that comparison.
+
+Trials before the closure pass
+==============================
+
+Both trials ran ``make top-cts`` with the spine of ``cts_pre.tcl`` and the balance of
+``clock_tree.tcl``. top-cts-7 ran on the placement of run signoff-2 with its constraints. top-cts-8
+ran on a placement of the closure pass's inputs (``func.sdc`` with the asynchronous resets, the
+M8 pairs, the scan enable tree) and added the delay buffers in front of the ``p_ready`` gates.
+Their build folders were on a machine that has since been replaced, so only the figures written
+down at the time are left. Figures are from ``clock_report.tcl`` and the hook's own lines, with
+placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-2 (stock tree)
+     - top-cts-7
+     - top-cts-8
+   * - register latency at SS (ps)
+     - 406.7 to 699.2
+     - 519.5 to 604.5
+     - not written down
+   * - spread at SS / FF (ps)
+     - 292.5 / not read
+     - 85.0 / 64.3
+     - not written down
+   * - port skew SS / TT / FF (ps)
+     - 74.1 / 64.7 / 59.9 (routed)
+     - 18.0 / 22.2 / 16.8
+     - not written down
+   * - clock slew at TT (ps)
+     - 136.7 (routed)
+     - 51.6
+     - up to 373 at leaf buffer inputs
+   * - hold buffers
+     - 8,189
+     - 6,947
+     - 7,722
+   * - worst setup after the tree's repair
+     - ``p_ready`` -51.3 ps (routed)
+     - ``p_ready`` -51.6 ps
+     - setup -8.67 ps (1 endpoint), hold +7.56 ps
+
+In top-cts-8 the ``p_ready`` gates took 4 to 7 delay buffers each and were clocked at 590 to 604
+ps against a register target of 588.8 ps. The SRAM and register file pins came within 12 ps of
+their target of 518.8 ps, and the tiles at 410 to 451 ps against 416.5 ps (tile 5 at 450.7 ps).
+Its slews were high at two kinds of pins. A BUFx8 under ``u_row_stats.clock_capture`` drove 16
+leaf buffers over 214 um (373 ps at their inputs), which the split of wide leaf nets in
+``clock_tree.tcl`` now breaks into groups of four. The clock gates' enable pins read about 365 ps,
+on data nets that the repair after global routing buffers.
+
+Trees of the closure pass
+=========================
+
+Run closure-1 (commit c22a9bc) built the tree of top-cts-8 with the split of wide leaf nets:
+25 split buffers under 8 nets, 52 lone registers with a buffer of their own, the ten gates on
+``p_ready`` behind 4 to 7 delay buffers at 593 to 606 ps against a register target of 588.8 ps.
+Its ``clock_4_cts.txt``::
+
+    tree buffers 3037, clock gates 110, hold buffers 8097
+    corner        min     mean      max   spread  port skew worst port register
+    slow        524.8    565.6    666.9    142.0      101.3 u_p_output.g_bank[5].slice_q[90]_reg/CLK (over 55.6)
+    fast        330.3    358.5    413.4     83.0       54.9 u_p_output.g_bank[6].slice_q[3]_reg/CLK
+    typical     400.7    433.3    504.9    104.2       71.6 u_p_output.g_bank[5].slice_q[90]_reg/CLK (over 55.6)
+    clock slew, typical corner: worst 63.7 ps at u_score_input.g_slice[7].slice_q[124]_reg/CLK, 13 of 8413 pins over 60 ps
+
+Hold repair started from 2,833 misses (worst -144.8 ps), against 7,992 on the stock tree, and
+ended at +9.3 ps. Clocking the gates at the target put the output bank's registers about 120 ps
+after it, which is the port skew of 101.3 ps, and the scan links into them took most of the hold
+buffers. Read in a session of its own on ``4_cts.odb``, ``p_ready`` still missed by 45.8 ps into
+``u_p_output.u_gate_valid``, behind two hold buffers (164 ps) that the late gate needed against the
+``p_ready`` hold budget, and by 31.4 ps into ``g_bank[4].u_gate``: 185 ps from the pin to the gate's
+enable and 88.8 ps of setup on the RVT ICGx1. The mean arrival that the port budgets count from
+(``mean_clock_arrival``) read 684 ps at SS with the flow's wire model, against 565.6 ps in the
+report with clock wires on M5, and the reference register sat behind delay buffers that scale
+about twice as much between FF and SS as the spine does.
+
+top-cts-9 ran on the same placement with three changes, each set on the command line
+(``make top-cts CLOCK_TARGET_PERCENTILE=50 READY_GATE_CELL=ICGx2_ASAP7_75t_L READY_GATE_LEAD=60``):
+the registers aimed at the median instead of the 90th percentile, so that fewer groups wait
+behind long delay chains; the ten gates on ``p_ready`` as LVT ICGx2, for less delay and setup;
+and the gates clocked 60 ps ahead of the target, so that their registers land near it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage)
+     - closure-1
+     - top-cts-9
+   * - spread at SS / FF / TT (ps)
+     - 142.0 / 83.0 / 104.2
+     - 77.5 / 55.6 / 59.9
+   * - port skew at SS / FF / TT (ps)
+     - 101.3 / 54.9 / 71.6
+     - 37.1 / 25.8 / 27.6
+   * - hold misses before repair
+     - 2,833 (worst -144.8 ps)
+     - 2,497 (worst -99.4 ps)
+   * - hold buffers
+     - 8,097
+     - 6,640
+   * - worst ``p_ready`` path, own session (ps)
+     - -45.8 (``u_gate_valid``)
+     - -25.2 (``u_p_output.read_pointer[2]_reg``), -23.6 (``g_bank[0].u_gate``)
+   * - clock slew at TT
+     - 63.7 ps, 13 pins over 60
+     - 63.7 ps, 13 pins over 60
+
+top-cts-9 meets the port skew and spread targets at the tree but leaves ``p_ready`` about 25 ps
+short into the bank gates and the read pointer. Moving the gates 25 ps later would put their
+registers over the port skew limit again, so the next pass also needs a shorter path from the pin:
+the gates and the logic that feeds their enables placed beside ``p_ready``, and the bank's trunk
+buffer taken out so that the gate drives its leaves. It was not routed.

@@ -162,10 +162,13 @@ puts [format "Clock sink groups %d, register arrivals %.1f to %.1f ps, median %.
 
 # Target of the registers
 # Delay buffers in front of a group change nothing above it, while a pin moved nearer the root
-# loads the node that it joins and shifts every other group there. We therefore aim at the 90th
-# percentile, so that nearly every group is only delayed.
-set ::register_target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
-puts [format "Register target %.1f ps" $::register_target]
+# loads the node that it joins and shifts every other group there. We therefore aim at a high
+# percentile (CLOCK_TARGET_PERCENTILE), so that most groups are only delayed. Long chains of
+# delay buffers scale differently from the spine between corners, so a lower target gives less
+# skew at FF (top-cts-9).
+set percentile $::env(CLOCK_TARGET_PERCENTILE)
+set ::register_target [lindex $arrivals [expr {[llength $arrivals] * $percentile / 100}]]
+puts [format "Register target %.1f ps, percentile %d" $::register_target $percentile]
 
 # Gates on the p_ready path
 # p_ready arrives 720 ps after the mean arrival and reaches the enables of the output bank's
@@ -187,8 +190,12 @@ foreach pin [get_fanout -from [get_ports p_ready] -endpoints_only -flat] {
     lappend ::ready_gates $inst
   }
 }
+set ready_cell [env_var_or_empty READY_GATE_CELL]
 set leaf_count 0
 foreach gate $::ready_gates {
+  if {$ready_cell ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $ready_cell]
+  }
   set gate_net [[$gate findITerm GCLK] getNet]
   set registers {}
   foreach iterm [clock_loads $gate_net] {

@@ -116,6 +116,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TREE_SDC = $(TOP_FLOW_DIR)/flow.sdc
 export READY_GATE_LEAD = 0
+# An empty READY_GATE_CELL keeps the p_ready gates' own cell
+export READY_GATE_CELL =
+export CLOCK_TARGET_PERCENTILE = 90
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
