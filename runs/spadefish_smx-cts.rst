@@ -321,8 +321,8 @@ Its ``clock_4_cts.txt``::
 
 Hold repair started from 2,833 misses (worst -144.8 ps), against 7,992 on the stock tree, and
 ended at +9.3 ps. Clocking the gates at the target put the output bank's registers about 120 ps
-after it, which is the port skew of 101.3 ps, and the scan links into them took most of the hold
-buffers. Read in a session of its own on ``4_cts.odb``, ``p_ready`` still missed by 45.8 ps into
+after it, which is the port skew of 101.3 ps, and the hold repair's worst endpoints were the scan
+links into them. Read in a session of its own on ``4_cts.odb``, ``p_ready`` still missed by 45.8 ps into
 ``u_p_output.u_gate_valid``, behind two hold buffers (164 ps) that the late gate needed against the
 ``p_ready`` hold budget, and by 31.4 ps into ``g_bank[4].u_gate``: 185 ps from the pin to the gate's
 enable and 88.8 ps of setup on the RVT ICGx1. The mean arrival that the port budgets count from
