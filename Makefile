@@ -160,6 +160,17 @@ leakage-fault:
 	! LEAK_LEVEL=smx_tile LEAK_ODB=build/no_such.odb openroad -exit -no_init -no_splash scripts/leakage.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on a missing database the check gave \1 passes and \2 failures/'
 
+# Pictures of both levels' routed clock trees, committed in doc/images
+.PHONY: clock-images
+clock-images: | $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TILE_RESULTS)/6_final.odb IMAGE_RESOLUTION=0.1 \
+	  IMAGE_FILE=doc/images/smx_tile_clock.png \
+	  openroad -gui -no_splash -threads $(ORFS_CORES) flow/common/clock_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DATABASE=$(TOP_RESULTS)/6_final.odb IMAGE_RESOLUTION=0.4 \
+	  IMAGE_FILE=doc/images/spadefish_smx_clock.png \
+	  openroad -gui -no_splash -threads $(ORFS_CORES) flow/common/clock_image.tcl
+	test -s doc/images/smx_tile_clock.png && test -s doc/images/spadefish_smx_clock.png
+
 # Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
 HANDOFF = build/handoff
 
