@@ -110,12 +110,14 @@ runs, and the target fails at the end if any failed. From an empty build folder 
 four hours on this 15-core machine, over an hour of it in the top's detailed routing (signoff-1
 and signoff-2).
 Tile utilization and the channels between tiles are held by the floorplan check of `make
-check`, and the skew at the port registers is measured by the `clocks` check of `signoff`
-itself, so the project has no script of its own for it.
+check`. The skew at the port registers is judged by the `clocks` check of `signoff` itself;
+`flow/common/clock_report.tcl` writes the tree's latency, spread, port skew, clock slew and
+buffer counts of each stage for the records in `runs/`, and judges nothing.
 The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and `make top`
-(`top-place` to `top-finish`), each starting from the database of the stage before. The route
-stage of each level ends with the leakage recovery by Vt swap on the routed database
-(`flow/common/vt_recover.tcl`, also `make tile-recover` and `make top-recover`), which no full
-pass has run yet (records in `runs/leakage-recovery.rst`). `make top-eco` runs the hold and slew
-ECO on the routed top alone; it is not part of `make signoff`, since its one trial did not
-converge in detailed routing (`runs/spadefish_smx-eco.rst`).
+(`top-place` to `top-finish`), each starting from the database of the stage before. The top's
+route stage ends with an ECO on the routed, filled database (`flow/spadefish_smx/eco.tcl`) that
+fixes the last slew and hold misses by Vt swaps alone, so that no net is routed again. The
+leakage recovery by Vt swap (`flow/common/vt_recover.tcl`, `make tile-recover` and `make
+top-recover`) is a stage of its own on the closed design and not part of `make signoff`
+(`runs/leakage-recovery.rst`). `make clock-images` draws both levels' routed clock trees into
+`doc/images/`.
