@@ -257,7 +257,7 @@ Trials before the closure pass
 ==============================
 
 Both trials ran ``make top-cts`` with the spine of ``cts_pre.tcl`` and the balance of
-``clock_tree.tcl``. top-cts-7 ran on the placement of run signoff-2 with its constraints. top-cts-8
+``clock_tree.tcl``. top-cts-8 ran on the placement of run signoff-2 with its constraints. top-cts-10
 ran on a placement of the closure pass's inputs (``func.sdc`` with the asynchronous resets, the
 M8 pairs, the scan enable tree) and added the delay buffers in front of the ``p_ready`` gates.
 Their build folders were on a machine that has since been replaced, so only the figures written
@@ -269,8 +269,8 @@ placement parasitics.
 
    * - Figure
      - signoff-2 (stock tree)
-     - top-cts-7
      - top-cts-8
+     - top-cts-10
    * - register latency at SS (ps)
      - 406.7 to 699.2
      - 519.5 to 604.5
@@ -296,7 +296,7 @@ placement parasitics.
      - ``p_ready`` -51.6 ps
      - setup -8.67 ps (1 endpoint), hold +7.56 ps
 
-In top-cts-8 the ``p_ready`` gates took 4 to 7 delay buffers each and were clocked at 590 to 604
+In top-cts-10 the ``p_ready`` gates took 4 to 7 delay buffers each and were clocked at 590 to 604
 ps against a register target of 588.8 ps. The SRAM and register file pins came within 12 ps of
 their target of 518.8 ps, and the tiles at 410 to 451 ps against 416.5 ps (tile 5 at 450.7 ps).
 Its slews were high at two kinds of pins. A BUFx8 under ``u_row_stats.clock_capture`` drove 16
@@ -307,7 +307,8 @@ on data nets that the repair after global routing buffers.
 Trees of the closure pass
 =========================
 
-Run closure-1 (commit c22a9bc) built the tree of top-cts-8 with the split of wide leaf nets:
+Run closure-1 (commit c22a9bc) built the tree of top-cts-10 with the split of wide leaf nets
+(top-cts-11):
 25 split buffers under 8 nets, 52 lone registers with a buffer of their own, the ten gates on
 ``p_ready`` behind 4 to 7 delay buffers at 593 to 606 ps against a register target of 588.8 ps.
 Its ``clock_4_cts.txt``::

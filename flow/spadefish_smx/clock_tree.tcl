@@ -505,7 +505,7 @@ foreach entry $::hung {
 # Gates on the p_ready path at the mean arrival
 # The balance above puts the gates' registers on the target, which leaves each gate clocked about
 # 170 ps ahead of it (the RVT ICGx1 and its subtree), and p_ready, budgeted 720 ps from the mean
-# arrival, missed by 51.6 ps at the tree in trial top-cts-7. Each gate now gets delay buffers in
+# arrival, missed by 51.6 ps at the tree in trial top-cts-8. Each gate now gets delay buffers in
 # front of its clock pin until it is clocked no earlier than READY_GATE_LEAD ps ahead of the
 # target. The bank's registers come later by as much, which their outputs can afford.
 set ready_lead $::env(READY_GATE_LEAD)
