@@ -137,5 +137,23 @@ signals) and ran ``signoff run signoff/spadefish_smx.toml --only power,ir`` on i
 In ir-2 the worst VDD point moved to a clock buffer (``delaybuf_66_clk``), with the register file at
 14.9 mV. ``--only grid,routing`` passed on the rebuilt database (no shorts, no router markers).
 The kit's DRC deck, LVS and timing were not run on these trial databases; the full pass that
-follows builds the grid from the floorplan and runs them. ``doc/images/spadefish_smx_ir.png`` is
-the IR map of signoff-2's worst rail and ``spadefish_smx_ir_trial.png`` that of ir-2.
+follows builds the grid from the floorplan and runs them. ``spadefish_smx_ir_trial.png`` is the
+IR map of ir-2.
+
+Run closure-1
+=============
+
+Run closure-1 built the grid of ir-2 from the floorplan. Sign-off's ir check read 2.13% on VDD
+and on VSS (14.9 mV), within 2.7%, with LVS and the DRC deck run on the same layout. The trace of
+VDD from the feed point at (7.760, 219.351) to ``u_row_stats.g_bank[0].u_ram.u_ram``'s M4 pins::
+
+    part        mV  % of supply   sum mV  segments  length um  peak mA
+    M9        1.91         0.27     1.91         5       26.9     0.63
+    M8        3.21         0.46     5.43        23       30.8     2.02
+    M7        4.80         0.69    10.34         5       22.0     1.43
+    V5        2.18         0.31    13.22         1        0.0     0.37
+    M4        1.09         0.16    15.47         2        3.4     0.11
+    traced 15.47 mV (2.21%); the ir check gives 14.91 mV at u_row_stats.g_bank[0].u_ram.u_ram and 14.91 mV at worst
+
+``doc/images/spadefish_smx_ir.png`` is the IR map of closure-1's VDD rail, written by
+``openroad -python -exit scripts/ir_trace.py build/signoff/spadefish_smx/ir VDD``.
