@@ -8,7 +8,7 @@ parasitics and ideal clocks, routed figures come from the sign-off command's own
 Areas are cell area over die area. Figures marked (flow) are the flow's own after the tree's repair
 (the flow's constraints, placement parasitics); figures marked (script) are those of the routed
 database's own extraction in ``eco.tcl`` or ``vt_recover.tcl``, with the flow's constraints.
-Trials ran in scratch build folders on the databases of run signoff-1.
+Trials ran in scratch build folders on the databases of run signoff-1, or of the run they name.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +195,70 @@ Trials ran in scratch build folders on the databases of run signoff-1.
      - n/a
      - RVT 88.9% of 42,064 cells
 
+   * - top-cts-8 (trial)
+     - spadefish_smx
+     - clock tree, spine and balance
+     - -51.6 (flow, ``p_ready``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,947 hold buffers
+   * - top-cts-10 (trial)
+     - spadefish_smx
+     - clock tree, ``p_ready`` gates at the target
+     - -8.7 (flow)
+     - n/a
+     - +7.6 (flow)
+     - n/a
+     - n/a
+     - 7,722 hold buffers
+   * - tile-route-5 (closure-1)
+     - smx_tile
+     - GDS, sign-off PASS
+     - +54.1
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 2,517 / 3,956
+   * - top-cts-11 (closure-1)
+     - spadefish_smx
+     - clock tree
+     - -20.6 (flow, ``scan_out[4]``)
+     - -33.2 (flow)
+     - +9.3 (flow)
+     - n/a
+     - n/a
+     - 8,097 hold buffers (counted)
+   * - top-route-3 (closure-1)
+     - spadefish_smx
+     - GDS, sign-off FAIL (ir: a stale pending row; open slack, clocks, electrical)
+     - -7.3 (``p_ready``)
+     - -15.4
+     - met (+0.4)
+     - 0
+     - 0
+     - 6,475 cells, 95,659 die
+   * - top-cts-9 (trial)
+     - spadefish_smx
+     - clock tree, median target, LVT ICGx2 gates 60 ps ahead
+     - -17.8 (flow)
+     - -19.2 (flow)
+     - +8.6 (flow)
+     - n/a
+     - n/a
+     - 6,640 hold buffers (counted)
+   * - vt-tile-2 (trial, closure-1's tile)
+     - smx_tile
+     - leakage recovery on the routed database
+     - +0.1 (script)
+     - 0 (script)
+     - +8.6 (script)
+     - n/a
+     - n/a
+     - RVT 72.4% of 19,679 cells
+
 Records
 =======
 
@@ -202,15 +266,18 @@ Records
   first run (the unbuffered scan tail port and the constant sign bits of P).
 - ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
   kept it from the placed timing target, and the placement that meets it.
-- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-6.
-- ``spadefish_smx-eco.rst``: the trial of the hold and slew ECO on the routed top (top-eco-1).
+- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-11.
+- ``spadefish_smx-eco.rst``: the trials of the hold and slew ECO on the routed top (top-eco-1 to
+  top-eco-5).
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
-  vt-top-1).
+  vt-top-1, vt-tile-2).
+- ``closure-1.rst``: run closure-1, the first closure pass from one ``make signoff`` in a clean
+  checkout, with the fixes C1 to C8 and what each gained.
 - ``signoff-2.rst``: run signoff-2, the second complete pass, from one ``make signoff`` in a clean
   checkout, with the changes since signoff-1 and what they gained.
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
-- ``reports/``: excerpts of run signoff-2's clock and timing reports at both levels, its sign-off
+- ``reports/``: excerpts of run closure-1's clock and timing reports at both levels, its sign-off
   verdict lines and the project's own checks, written by ``scripts/report_excerpts.sh``, and the
   verdict lines of signoff-1's rerun; each file's first line names the report and run it comes
   from.
