@@ -223,3 +223,85 @@ Plan
        has finished its readout, which changes nothing for well-formed traffic.
      - stat_hold run, for a first key tile and, after a reset, for a key tile without ``first``
        after two blocks of one last key tile each with ``stat_ready`` held low
+
+Closure
+=======
+
+The layout of run signoff-2 (commit d382189) was read with its layout pictures, clock reports,
+worst paths and pending list. Each finding below names the case that failed there, the fix, and
+the run that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 27 25
+
+   * - ID
+     - Finding
+     - Failing case (run signoff-2)
+     - Fix
+     - Run
+   * - C1
+     - The top's clock tree is the tree builder's own, not the planned one.
+     - Register latency 406.7 to 699.2 ps at SS (292.5 ps spread), 8,189 hold buffers, port skew
+       74.1 ps against 55.5 ps, clock slew 136.7 ps against 60 ps, tiles clocked up to 113 ps
+       after their target (tile_clock_wire), the output bank's gates clocked ahead of the mean.
+     - ``cts_pre.tcl`` lays a spine of BUFx12f from the north ``clk`` pin down the central
+       channel with four row taps and takes the macro clock pins off; ``clock_tree.tcl`` splits
+       wide leaf nets by location, gives lone registers a buffer beside them, balances the sink
+       groups to one target, hangs each SRAM and register file pin on a buffer of its own 70 ps
+       ahead and each tile pin ahead by the tile's insertion delay. ``clock_report.tcl`` writes
+       the figures per corner.
+     - Open after closure-1: SS spread 147.3 ps, port skew 96.4 / 57.7 / 71.5 ps at SS / FF / TT, clock slew 66.1 ps at TT (13 pins), 8,979 hold buffers, since the output bank's registers sit behind gates clocked at the target (C2). Tree trial top-cts-9 met the spread and port skew at the tree (77.5 ps, 37.1 / 25.8 / 27.6 ps) but was not routed.
+   * - C2
+     - ``p_ready`` misses setup into the output bank's clock gates.
+     - -51.3 ps at SS in the top's run (8 endpoints), -83.0 ps in flat timing: the gates were
+       clocked ahead of their registers by their own delay and subtree.
+     - The gates' subtrees are rebuilt as a trunk and leaves of 32 registers, and each gate gets
+       delay buffers in front of its clock pin until it is clocked at the registers' target
+       (``READY_GATE_LEAD`` = 0).
+     - Open after closure-1: -7.3 ps at SS in the top's run (3 endpoints, into ``u_p_output.read_pointer[2]_reg``), -21.6 ps in flat timing (from -83.0 ps), into the same register and the bank gates 4 and 0.
+   * - C3
+     - ``rst_n`` is timed as an input synchronous to ``clk``.
+     - Its 555.5 ps input delay and the crossing bound left its path into
+       ``u_core_reset_reg_sync`` 94.2 ps short (recovery at SS), -125.8 ps in flat timing.
+     - ``rst_n`` and ``reg_rst_n`` enter only the reset synchronizers, so ``func.sdc`` times them
+       as asynchronous inputs: no input delay, ``set_max_delay -ignore_clock_latency`` of one
+       period from the pins, hold false; the sign-off configuration lists them as a reset crossing.
+       ``gate.tcl`` fails a stage whose constraints leave such an input without a bounded path.
+     - Closed in closure-1: recovery met at every corner, crossings, sdc and exceptions pass; flat timing no longer reads the reset path among its worst.
+   * - C4
+     - The scan enable has no planned buffer tree.
+     - 107 slew misses at SS, worst 390.2 ps on ``scan_en``'s net; 31 at TT, 17 at FF.
+     - ``scan_enable_tree.tcl`` (after global placement) replaces the placer's buffers on
+       ``scan_en`` by a tree built by location: at most 20 sinks on a BUFx4f leaf, nodes of 8
+       BUFx8 (584 buffers for 8,525 sinks).
+     - Closed for the scan enable in closure-1: no pin of its tree is over a limit at any corner. Two other pins stay over the slew limit (row spadefish_smx:electrical).
+   * - C5
+     - The routed ECO rerouted the whole design.
+     - top-eco-1 stopped at 438,354 violations; hold -5.9 ps at SS, -3.8 ps at TT, -5.5 ps at FF
+       stayed in the layout.
+     - ``eco.tcl`` fixes the last slew and hold misses on the routed, filled database by Vt swaps
+       alone, on the same footprint, so that no net is routed again; it runs as stage
+       ``5_4_eco`` of ``make top-route``. In trial top-eco-5 on signoff-2's layout it took hold to
+       +9.1 ps at SS and +3.2 ps at FF with 16 swaps.
+     - Closed at both levels in closure-1: 150 swaps (26 for slew, 124 for hold), hold met at SS, TT and FF in both modes; LVS and routing pass on the swapped layout; flat timing still reads -2.2 ps of hold at FF inside ``u_tile0`` (``stage_valid[1]_reg``), which stays open.
+   * - C6
+     - The top's static IR drop at the register files is over its limit.
+     - VDD 4.60% and VSS 4.73% against 2.7%.
+     - The M8 straps go in pairs every 10 um, aligned under the bump rows (``pdn.tcl``); the
+       drop is traced layer by layer (``scripts/ir_trace.py``, runs/spadefish_smx-ir.rst). Trial
+       ir-2 on signoff-2's layout read VDD 2.23% and VSS 1.95%.
+     - Closed in closure-1: static drop 2.13% on VDD and VSS against 2.7%, traced in runs/spadefish_smx-ir.rst.
+   * - C7
+     - Three test gaps stood on the pending list.
+     - missing_first_after_last, counter_wrap and scan_shift_build had no run.
+     - The stat_hold run sends a key tile without ``first`` after a last one; tests/counter_wrap
+       preloads the 32-bit counters near their wrap (and fails with a planted fault);
+       tests/scan/run.sh verilates the tile once before a parallel compile.
+     - Closed: the stat_hold and counter_wrap runs pass in ``make check`` and in sign-off's bench; the scan shift passed through all 9 chains of the top and the tile's chain in closure-1's ``make signoff``, and the tile chain with a skipped flop failed, as it must.
+   * - C8
+     - The Vt swap for leakage sat in the route stage.
+     - The routed databases of signoff-2 were not the closed design but the recovered one.
+     - ``make tile-recover`` and ``make top-recover`` are stages of their own after the routed ECO
+       and are not part of ``make signoff``.
+     - Closed: closure-1 ran no recovery; trial vt-tile-2 ran it on closure-1's tile.
