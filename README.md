@@ -12,50 +12,47 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run signoff-2 (records in `runs/`): one `make signoff` from a clean checkout of
-commit `d382189` into an empty build folder, which rebuilt both levels from synthesis to GDS, ran
-`signoff` on each with `--record` and then the project's own checks and the hand-off views, in
-3 h 54 min on this machine (`runs/signoff-2.rst`). The tile is signed off (SIGNOFF PASS). The top
-is not: its run ends SIGNOFF OPEN, since every check that failed is on the pending list
-(`tb/pending`), and `make signoff` ends with its flat timing and Vt mix steps failed.
+Figures come from run closure-1 (records in `runs/`): one `make signoff` from a clean checkout of
+commit `c22a9bc` into an empty build folder, moved to commit `b2b702e` (a change to the routed
+ECO's write alone) before its ECO stage, which rebuilt both levels from synthesis to GDS, ran
+`signoff` on each with `--record` and then the project's own checks and the hand-off views
+(`runs/closure-1.rst`). The tile is signed off (SIGNOFF PASS). The top is not: its run ended SIGNOFF FAIL, where the only failed item was the pending row of the IR drop, which now passes (the row is removed since); slack, clocks and electrical are open and on the pending list (`tb/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | signoff-2 |
-| clock, top | as above, both modes | setup -51.3 ps (SS, 8 endpoints on `p_ready`), recovery -94.2 ps (`rst_n` into the `reg_clk` reset synchronizer), hold -5.9 ps (SS), -5.5 ps (FF, 7 endpoints); SIGNOFF OPEN | signoff-2 |
-| flat timing, both levels | as above | func: setup -125.8 ps (SS, `rst_n` into the `reg_clk` reset synchronizer; -83.0 ps on `p_ready`), hold -5.9 ps (SS), -5.5 ps (FF); shift: setup +962.1 ps, hold +10.9 ps | signoff-2, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 74.1 ps (SS), slew 136.7 ps (TT); latency 407 to 699 ps (SS) | signoff-2 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | signoff-2 bench |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | closure-1 |
+| clock, top | as above, both modes | setup -7.3 ps (SS, 3 endpoints, `p_ready` into `u_p_output.read_pointer[2]_reg`); hold and recovery met at every corner in both modes | closure-1 |
+| flat timing, both levels | as above | func: setup -21.6 ps (SS, `p_ready`), hold +3.1 ps (SS), -2.2 ps (FF, inside `u_tile0`); shift: setup +930.4 ps, hold +8.8 ps | closure-1, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 96.4 ps (SS), 57.7 ps (FF), 71.5 ps (TT); slew 66.1 ps (TT, 13 pins); SS spread 147.3 ps; 8,979 hold buffers | closure-1, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | 2 pins over (334.4 ps at most), none on the scan enable | closure-1 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-1 bench |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 4.60% (VDD), 4.73% (VSS) at the register files | signoff-2 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 0.9%, RVT 0.3% (no recovery in this run); after the Vt swap on signoff-1's databases: tile RVT 68.9%, top RVT 88.9% | signoff-2, `make vt-mix`; trials vt-tile-1, vt-top-1 |
-| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); after the Vt swap: tile 0.015 mW, the top's own cells 0.076 to 0.030 mW | signoff-2, `make leakage`; trials vt-tile-1, vt-top-1 |
-| tile utilization | 58% at the start | 58.8% at floorplan, 68.4% routed | floorplan check, signoff-2 |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 2.13% (VDD and VSS), at the register files | closure-1 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 0.8%, RVT 0.5% (no recovery in this run); recovery of closure-1's tile in trial vt-tile-2: RVT 72.4%, SLVT 0.1% | closure-1, `make vt-mix`; trial vt-tile-2 |
+| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); tile 0.014 mW after the recovery of trial vt-tile-2 | closure-1, `make leakage`; trial vt-tile-2 |
+| tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge | 218.7 x 437.4 um (95,659 um2) | signoff-2 |
-| cells | tile about 26,000, top about 14,000 of its own | tile 18,118 synthesized (19,679 placed), top 26,914 synthesized (42,007 placed); 164,172 at both levels | signoff-2 |
-| routing | M1 to M7 signals, M8 and M9 power | no overflow, 0 router violations, DRC clean outside the stock rules, LVS clean | signoff-2 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists | signoff-2, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | tile 96.7% / 95%, 100% lines and branches; top 96.7% / 90%, 100% lines, 99.5% branches | signoff-2 |
+| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-1 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, LVS clean, DRC clean outside the stock rules | closure-1 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists; a skipped flop fails | closure-1, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
-GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS, routed with no overflow and
-no router, DRC or LVS violation, with a complete `signoff` run in which bench, gatesim,
-equivalence, structure, crossings, grid, routing and levels pass; the scan shift through every
-chain of both levels; the hand-off views; one `make signoff` from a clean checkout from end to end.
+GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS with its own clock tree (a
+spine down the central channel), asynchronous reset inputs, a scan enable buffer tree, the M8
+straps under the bumps, and an ECO by Vt swaps that meets hold at every corner without routing
+again; the top's static IR drop; the hand-off views.
 
-Open, each in `tb/pending` with its figure: the top's timing (setup on `p_ready` into the output
-bank's clock gates, the `rst_n` crossing into `reg_clk`, a few hold misses), its clock tree (port
-skew and clock slew at lone registers; the designed spine is not built), 107 slew misses, the
-top's static IR drop (4.7% against 2.7%), the Vt mix and leakage at both levels (the recovery by Vt
-swap is in the flow since commit `a27d8c4` but has run only as a trial), and flat timing. The
-design is therefore not signed off. Work after run signoff-2, not yet in a full pass: the Vt swap
-at both levels and the output bank's gates clocked later (`runs/leakage-recovery.rst`,
-`runs/spadefish_smx-cts.rst`).
+Open, each in `tb/pending` with its figure: the top's setup on `p_ready` (-7.3 ps), its port skew
+and clock slew (the output bank's registers sit about 100 ps after the mean arrival behind gates
+clocked for `p_ready`), two slew misses on SLVT cells, the Vt mix and leakage at both levels
+(the recovery is a stage of its own, tried on the tile in vt-tile-2), and flat timing where it
+fails. The design is therefore not signed off. The tree trial top-cts-9 met the port skew and
+spread at the tree and leaves `p_ready` 25 ps short there (`runs/spadefish_smx-cts.rst`).
 
 ## RTL freeze
 
