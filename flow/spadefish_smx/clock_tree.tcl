@@ -174,20 +174,25 @@ puts [format "Register target %.1f ps, percentile %d" $::register_target $percen
 # p_ready arrives 720 ps after the mean arrival and reaches the enables of the output bank's
 # clock gates. Such a gate is clocked ahead of its registers by its own delay and its subtree's,
 # which the tree builder made up to 170 ps deep, and p_ready loses all of it. We take that
-# subtree down and drive the gate's registers from leaf buffers of 32 registers each, fed by one
-# buffer beside the gate, so that the gate can be clocked later with its registers at the target.
-# The gate is an RVT ICGx1, which took 137 ps and gave 275 ps of slew into five leaf buffers.
-# The tree builder's dummy loads on the old subtree go with it.
+# subtree down and let the gate (READY_GATE_CELL) drive leaf buffers of 32 registers each, placed
+# at their registers. In run closure-1 an RVT ICGx1 with a BUFx4f trunk in front of the leaves put
+# the bank's registers 176 ps after the gate (the flow's routed figures), and the gate's setup
+# from a 163 ps enable slew was 88 ps. The tree builder's dummy loads on the old subtree go too.
 set ::leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::ready_gates {}
+set ::ready_registers {}
 foreach pin [get_fanout -from [get_ports p_ready] -endpoints_only -flat] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL"} {
     continue
   }
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $::ready_gates} {
-    lappend ::ready_gates $inst
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {$inst ni $::ready_gates} {
+      lappend ::ready_gates $inst
+    }
+  } elseif {[$inst findITerm CLK] ne "NULL" && $inst ni $::ready_registers} {
+    lappend ::ready_registers $inst
   }
 }
 set ready_cell [env_var_or_empty READY_GATE_CELL]
@@ -228,15 +233,6 @@ foreach gate $::ready_gates {
   set registers [lsort -command {apply {{a b} {
     expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
   }}} $registers]
-  lassign [[$gate findITerm GCLK] getAvgXY] - gate_x gate_y
-  incr leaf_count
-  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_master] "clkbuf_ready_trunk_$leaf_count"]
-  $trunk setLocation $gate_x $gate_y
-  $trunk setPlacementStatus PLACED
-  set trunk_net [odb::dbNet_create $block "clknet_ready_trunk_$leaf_count"]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm A] connect $gate_net
-  [$trunk findITerm Y] connect $trunk_net
   for {set first 0} {$first < [llength $registers]} {incr first 32} {
     set chunk [lrange $registers $first [expr {$first + 31}]]
     set xs [lmap iterm $chunk {lindex [$iterm getAvgXY] 1}]
@@ -247,7 +243,7 @@ foreach gate $::ready_gates {
     $leaf setPlacementStatus PLACED
     set leaf_net [odb::dbNet_create $block "clknet_ready_leaf_$leaf_count"]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm A] connect $gate_net
     [$leaf findITerm Y] connect $leaf_net
     foreach iterm $chunk {
       $iterm disconnect
@@ -295,10 +291,24 @@ foreach net $clock_nets {
     list $iterm $x $y
   }]
   set box [$net getTermBBox]
+  set limit 4
   if {[llength $loads] < 6 || [$box dx] + [$box dy] < 80000} {
-    continue
+    # A net whose worst load reads over 55 ps of slew here is split in two: in run closure-1 one
+    # leaf of 15 registers under u_score_input.g_slice[7] read 66.6 ps here and 66.1 ps at TT
+    # after routing, against the limit of 60 ps, and the next worst leaf 52.6 ps. The rule takes
+    # the nets between the spine and the leaves too, whose loads are buffers (tree top-cts-12:
+    # 26 nets split in all, with 59 buffers).
+    set worst 0.0
+    foreach point $loads {
+      set slew [get_property [get_pins [pin_name [lindex $point 0]]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= 55.0 || [llength $loads] < 2} {
+      continue
+    }
+    set limit [expr {([llength $loads] + 1) / 2}]
   }
-  foreach group [split_groups $loads 4] {
+  foreach group [split_groups $loads $limit] {
     set count [llength $group]
     set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double($count))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double($count))}]
@@ -342,12 +352,30 @@ foreach group $groups {
 puts "Lone registers given a buffer of their own: $lone"
 estimate_parasitics -placement
 
+# The gates on p_ready have their registers aimed READY_BANK_LATE ps after the target, and the
+# registers that p_ready feeds directly (the read pointer) READY_REGISTER_LATE ps after
+# the target. Their own outputs feed the FIFO's read multiplexer, the occupancy and themselves,
+# which have the slack to give (run closure-1: the read pointer's worst path out of it had
+# 53.7 ps, into the bank's registers, which are clocked as late).
+proc group_target {group} {
+  set inst [[lindex $group 0] getInst]
+  if {$inst in $::ready_registers} {
+    return [expr {$::register_target + $::env(READY_REGISTER_LATE)}]
+  }
+  if {$inst in $::ready_gates} {
+    return [expr {$::register_target + $::env(READY_BANK_LATE)}]
+  }
+  return $::register_target
+}
+puts "Registers fed by p_ready: [llength $::ready_registers], aimed at [format %.1f \
+  [expr {$::register_target + $::env(READY_REGISTER_LATE)}]] ps"
+
 # Late groups nearer the root
 set tolerance 10.0
 foreach round {0 1} {
   set lifted 0
   foreach group $groups {
-    if {[group_arrival $group] > $::register_target + $tolerance} {
+    if {[group_arrival $group] > [group_target $group] + $tolerance} {
       incr lifted [lift_pin [lindex $group 0]]
     }
   }
@@ -365,7 +393,7 @@ foreach round {0 1 2 3} {
   foreach group $groups {
     set iterm [lindex $group 0]
     set before [group_arrival $group]
-    set early [expr {$::register_target - $before}]
+    set early [expr {[group_target $group] - $before}]
     set driver [clock_driver [$iterm getNet]]
     if {$early < -$tolerance && [string match clkbuf_delay_* [[$driver getInst] getName]]} {
       incr removed [lift_pin $iterm]
@@ -502,21 +530,22 @@ foreach entry $::hung {
   puts [format "%s at %.1f ps, target %.1f ps" [pin_name $iterm] [arrival $iterm] $target]
 }
 
-# Gates on the p_ready path at the mean arrival
-# The balance above puts the gates' registers on the target, which leaves each gate clocked about
-# 170 ps ahead of it (the RVT ICGx1 and its subtree), and p_ready, budgeted 720 ps from the mean
-# arrival, missed by 51.6 ps at the tree in trial top-cts-8. Each gate now gets delay buffers in
-# front of its clock pin until it is clocked no earlier than READY_GATE_LEAD ps ahead of the
-# target. The bank's registers come later by as much, which their outputs can afford.
-set ready_lead $::env(READY_GATE_LEAD)
+# Gates on the p_ready path
+# The balance above aims each gate's registers at READY_BANK_LATE ps after the target, so that the
+# gate is clocked as much later. Their outputs are the P pins, which had 28.5 ps left at worst in
+# run closure-1 with the bank 117 ps after the mean arrival.
 foreach gate $::ready_gates {
   set clock_pin [$gate findITerm CLK]
-  set count 0
-  while {[arrival $clock_pin] < $::register_target - $ready_lead && $count < 12} {
-    delay_pin $clock_pin 1
-    estimate_parasitics -placement
-    incr count
-  }
-  puts [format "%s behind %d delay buffers, at %.1f ps, target %.1f ps" [pin_name $clock_pin] $count \
-    [arrival $clock_pin] $::register_target]
+  set registers [lmap iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+    if {[string match clkload* [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  puts [format "%s at %.1f ps, its %d registers at %.1f ps, target %.1f ps" [pin_name $clock_pin] \
+    [arrival $clock_pin] [llength $registers] [mean [lmap iterm $registers {arrival $iterm}]] \
+    [expr {$::register_target + $::env(READY_BANK_LATE)}]]
+}
+foreach inst $::ready_registers {
+  set clock_pin [$inst findITerm CLK]
+  puts [format "%s at %.1f ps, target %.1f ps" [pin_name $clock_pin] [arrival $clock_pin] \
+    [expr {$::register_target + $::env(READY_REGISTER_LATE)}]]
 }

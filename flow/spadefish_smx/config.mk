@@ -100,25 +100,35 @@ export TNS_END_PERCENT = 100
 # In run signoff-1, 197 pins broke the 320 ps slew limit at SS after routing, where the flow's
 # repair had met it on global-route wires (the SRAM read-data multiplexers into the far tile
 # column), so slew and capacitance are repaired with 20% in hand.
-export SLEW_MARGIN = 20
+# In run closure-1 two SLVT AO21x1 on the read data of u_buffer5 still read 334.4 and 331.1 ps
+# after routing, where a margin of 20% aims at 256 ps on the flow's estimates, so the margin on
+# slew is now 30% (224 ps). Only the repair after global routing has used it so far (run
+# closure-2 started from closure-1's placement).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Clock tree
 # cts_pre.tcl lays a spine from the north clk pin down the channel between the tile columns and
 # takes the macro clock pins off; the tree builder then buffers only the spine's taps and the
 # clock gates' outputs. clock_tree.tcl (from cts_post.tcl) balances the sink groups, hangs the
-# macro pins at their planned arrivals, and clocks the gates on p_ready at the mean arrival less
-# READY_GATE_LEAD ps. Timing is repaired only once the constraints have been read again against
-# the tree.
+# macro pins at their planned arrivals, and gives the gates on p_ready leaf buffers of their own.
+# Timing is repaired only once the constraints have been read again against the tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
 export TREE_SDC = $(TOP_FLOW_DIR)/flow.sdc
-export READY_GATE_LEAD = 0
-# An empty READY_GATE_CELL keeps the p_ready gates' own cell
-export READY_GATE_CELL =
-export CLOCK_TARGET_PERCENTILE = 90
+# The registers aim at the median arrival: at the 90th percentile (run closure-1) most groups
+# waited behind delay chains, and port skew was 101.3 ps at SS at the tree against 37.1 ps in
+# trial top-cts-9 at the median.
+export CLOCK_TARGET_PERCENTILE = 50
+# The gates on p_ready: an SLVT ICGx3 drives its leaf buffers directly, its registers (the P pins'
+# bank) aim READY_BANK_LATE ps after the target and the read pointer READY_REGISTER_LATE ps after
+# it, inside the port skew limit of 55.5 ps from the mean arrival, which lies about halfway
+# between the score inputs' registers and the bank.
+export READY_GATE_CELL = ICGx3_ASAP7_75t_SL
+export READY_BANK_LATE = 30
+export READY_REGISTER_LATE = 40
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -160,6 +160,11 @@ for {set round 1} {$round <= 12} {incr round} {
 puts "ECO swaps: $slew_swaps faster for slew, $hold_swaps slower for hold"
 
 report_routed_figures ECO after
+# The summary line above read -1370.7 ps at SS in run closure-1 while the path reports below read
+# +10.3 ps, so the worst path of each corner is printed beside it.
+foreach corner [sta::scenes] {
+  report_checks -path_delay max -corner $corner -group_path_count 1 -format end
+}
 report_check_types -max_slew -max_capacitance -violators -max_count 10
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end

@@ -9,3 +9,21 @@ source $::env(TOP_FLOW_DIR)/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Margins of the flow's own repair
+# Flat timing read the hold of the path into u_tile0/rst_n 12.9 ps worse than the top did with
+# the tile's view (run closure-1: -2.2 ps inside the tile against +10.7 ps at its pin), so hold
+# into the tiles is repaired with 15 ps more uncertainty than the functional constraints carry.
+set_clock_uncertainty -hold 23 [get_pins u_tile*/clk]
+# Sign-off read p_ready's worst path 20.1 ps worse than the flow's own extraction of the same
+# layout (run closure-1: -7.3 ps against +12.8 ps), so the clock pins of the cells that p_ready
+# reaches carry 25 ps more setup uncertainty in the flow.
+set ready_clock_pins {}
+foreach pin [get_fanout -from [get_ports p_ready] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+  if {[llength $clock_pin]} {
+    lappend ready_clock_pins $clock_pin
+  }
+}
+set_clock_uncertainty -setup 60 $ready_clock_pins
