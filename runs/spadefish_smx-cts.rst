@@ -367,3 +367,53 @@ short into the bank gates and the read pointer. Moving the gates 25 ps later wou
 registers over the port skew limit again, so the next pass also needs a shorter path from the pin:
 the gates and the logic that feeds their enables placed beside ``p_ready``, and the bank's trunk
 buffer taken out so that the gate drives its leaves. It was not routed.
+
+Tree of the second closure pass
+===============================
+
+Tree trial top-cts-12 (commit 075f864, ``make top-cts`` on the placement of run closure-1, which
+is the same database, byte for byte) is the tree of run closure-2. It changes, from closure-1:
+
+- The registers aim at the median arrival (``CLOCK_TARGET_PERCENTILE = 50``), as in top-cts-9.
+- The ten gates on ``p_ready`` are SLVT ICGx3, each driving its leaf buffers directly, without the
+  BUFx4f trunk that closure-1 put in front of them. In closure-1's routed database (the flow's own
+  extraction) an RVT ICGx1 with the trunk put the bank's registers 176 ps after the gate, and the
+  gate's setup from a 163 ps enable slew was 87.9 ps.
+- The gates' registers (the bank behind the P pins) aim 30 ps after the target
+  (``READY_BANK_LATE``), and the read pointer, which ``p_ready`` feeds directly, 40 ps after it
+  (``READY_REGISTER_LATE``). In closure-1 the P pins had 28.5 ps left at worst with the bank
+  117 ps after the mean arrival, and the read pointer's worst path out of it 53.7 ps.
+- A clock net whose worst load reads over 55 ps of slew at the tree is split in two. The rule
+  was meant for the leaf of 15 registers under ``u_score_input.g_slice[7]`` that broke the clock
+  slew limit in closure-1 (66.6 ps at the tree in top-cts-9), and took 18 nets between the spine
+  and the leaves as well: 26 nets split in all, with 59 buffers, against 8 nets and 25 buffers.
+- The flow's constraints (``flow.sdc``, not sign-off's) carry 25 ps more setup uncertainty at the
+  clock pins of the cells that ``p_ready`` reaches, since sign-off read closure-1's worst
+  ``p_ready`` path 20.1 ps worse than the flow's own extraction of the same layout, and 15 ps more
+  hold uncertainty at the tiles' clock pins, since flat timing read the path into
+  ``u_tile0/rst_n`` 12.9 ps worse than the top did with the tile's view.
+
+Its ``clock_4_cts.txt``::
+
+    tree buffers 2674, clock gates 110, hold buffers 6728
+    corner        min     mean      max   spread  port skew worst port register
+    slow        505.6    535.5    624.6    119.0       39.1 u_row_stats.capture_sums[85]_reg/CLK
+    fast        319.0    339.8    387.8     68.8       25.7 u_score_input.g_slice[3].slice_q[0]_reg/CLK
+    typical     387.3    410.4    472.7     85.4       30.0 u_score_input.g_slice[3].slice_q[0]_reg/CLK
+    clock slew, typical corner: worst 49.1 ps at u_score_input.g_slice[7].slice_q[116]_reg/CLK, 0 of 8413 pins over 60 ps
+
+The gates on ``p_ready`` were clocked at 513.8 to 527.9 ps, their registers at 587.6 to 605.5 ps
+against 585.8 ps, and the read pointer at 590.2 to 597.8 ps against 595.8 ps. The tiles came within
+13.2 ps of their target of 383.4 ps, and the SRAM and register file pins within 15.7 ps of 485.8 ps.
+The spread at SS, 119.0 ps, holds the planned offsets of the bank and the read pointer.
+
+Hold repair started from 2,676 misses (worst -110.2 ps) and ended at +8.8 ps after legalisation.
+Setup after the tree's repair read -10.9 ps in the flow (5 endpoints), counting the 25 ps of the
+flow's own margin on ``p_ready``. Read in a session of its own on ``4_cts.odb`` with the flow's
+constraints (``runs/reports`` has no copy; the figures are from that probe): the bank gates'
+enables -9.6 ps at worst (+15.4 ps without the flow's margin), the read pointer +2.2 ps (+27.2),
+``scan_out[4]`` -4.0 ps on a 346 ps wire from the tile's output buffer to the pin, which global
+routing's repair has still to buffer, ``u_score_input.g_slice[7].u_gate`` -8.8 ps on its enable,
+and ``u_tile0/scan_en`` -2.8 ps, which the flow times from the clock edge while sign-off holds
+``scan_en`` at 0 in ``func``. The P pins had 128.9 ps left and the tiles' ``rst_n`` hold +8.8 ps
+with the flow's 15 ps added (+23.8 ps without).

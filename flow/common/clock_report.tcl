@@ -126,10 +126,48 @@ dict for {clock pins} $latencies {
         set worst [get_full_name $pin]
       }
     }
+    dict set ::register_means $clock $corner $mean
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     puts $out [format "%-8s %8.1f %8.1f %8.1f %8.1f %10.1f %s%s" $corner $low $mean $high \
       [expr {$high - $low}] $skew $worst [expr {$skew > $bar ? [format " (over %.1f)" $bar] : ""}]]
+  }
+}
+
+# Macro clock pins
+# Each hardened block's, SRAM's and register file's clock pin, at each corner, and its offset from
+# its clock's register mean, in ps (the arrival midway between early and late, as for registers)
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    lappend macro_pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $macro_pins]} {
+  puts $out "\nmacro clock pins, arrival and offset from the register mean (ps)"
+  puts $out [format "%-48s %s" pin [join [lmap corner [sta::scenes] {format "%17s" $corner}] ""]]
+  foreach name [lsort $macro_pins] {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    set cells {}
+    foreach corner [sta::scenes] {
+      set cell "-"
+      dict for {clock corners} $times {
+        if {[dict exists $corners $corner] && [dict exists $::register_means $clock $corner]} {
+          set time [expr {1e12 * [dict get $corners $corner]}]
+          set cell [format "%7.1f (%+6.1f)" $time [expr {$time - [dict get $::register_means $clock $corner]}]]
+        }
+      }
+      lappend cells [format "%17s" $cell]
+    }
+    puts $out [format "%-48s %s" $name [join $cells ""]]
   }
 }
 
