@@ -549,3 +549,40 @@ foreach inst $::ready_registers {
   puts [format "%s at %.1f ps, target %.1f ps" [pin_name $clock_pin] [arrival $clock_pin] \
     [expr {$::register_target + $::env(READY_REGISTER_LATE)}]]
 }
+
+# Enables of the gates on p_ready
+# The bank's gates sit with their slices along the west edge, up to 150 um from p_ready. In run
+# closure-2's first global routing the buffer that drove their enables reached bank gates 0, 3, 4
+# and 7 over such wires, with 52 ps on the wire, 157 ps of slew at the gate and 59.7 ps of setup
+# on the ICG. A gate further than READY_ENABLE_REACH um from its enable's driver gets a repeater
+# of its own halfway along, which halves the wire's delay and sharpens the slew at the gate. In
+# run closure-2 the timing repair after global routing took the repeater of g_bank[0] out again.
+set repeater_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set repeaters 0
+foreach gate $::ready_gates {
+  set enable [$gate findITerm ENA]
+  set net [$enable getNet]
+  set driver [clock_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  lassign [$enable getAvgXY] - gate_x gate_y
+  set reach [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / 1000.0}]
+  if {$reach <= $::env(READY_ENABLE_REACH)} {
+    continue
+  }
+  incr repeaters
+  set buffer [odb::dbInst_create $block $repeater_master "ready_enable_repeater_$repeaters"]
+  set output [odb::dbNet_create $block "ready_enable_$repeaters"]
+  $buffer setLocation [expr {($driver_x + $gate_x) / 2}] [expr {($driver_y + $gate_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $enable disconnect
+  $enable connect $output
+  puts [format "%s: enable %.0f um from its driver %s, repeater halfway" [pin_name $enable] $reach \
+    [pin_name $driver]]
+}
+puts "Repeaters on the p_ready gates' enables: $repeaters"
+estimate_parasitics -placement

@@ -125,10 +125,16 @@ export CLOCK_TARGET_PERCENTILE = 50
 # The gates on p_ready: an SLVT ICGx3 drives its leaf buffers directly, its registers (the P pins'
 # bank) aim READY_BANK_LATE ps after the target and the read pointer READY_REGISTER_LATE ps after
 # it, inside the port skew limit of 55.5 ps from the mean arrival, which lies about halfway
-# between the score inputs' registers and the bank.
+# between the score inputs' registers and the bank. In the first global routing of run closure-2
+# the bank at 30 ps left four gates' enables 2.9 ps short without the flow's margin, and the
+# tree's port skew was 39.1 ps at SS, so the bank was aimed 10 ps later; in tree top-cts-13 that
+# moved only g_bank[4], since the other gates' registers already lay within the balance's 10 ps
+# tolerance of the new target.
 export READY_GATE_CELL = ICGx3_ASAP7_75t_SL
-export READY_BANK_LATE = 30
+export READY_BANK_LATE = 40
 export READY_REGISTER_LATE = 40
+# A gate on p_ready further than this from its enable's driver (um) gets a repeater halfway
+export READY_ENABLE_REACH = 60
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
