@@ -69,13 +69,20 @@ endef
 # Slew and hold ECO on the routed and filled database (5_3_fillcell to 5_4_eco) by Vt swaps,
 # which becomes 5_route for the final stage. A hold swap keeps at least TOP_ECO_SETUP_GUARD ps of
 # setup slack on the cell it slows.
-TOP_ECO_HOLD_MARGIN = 3
+TOP_ECO_HOLD_MARGIN = 10
 TOP_ECO_SETUP_GUARD = 50
+# A setup swap to a faster flavour on a path under TOP_ECO_SETUP_MARGIN ps keeps at least
+# TOP_ECO_HOLD_GUARD ps of hold slack on the cell it speeds up. In run closure-2 sign-off read
+# hold 4.9 ps short at FF on 23 paths into the output bank, where the flow's own extraction read
+# no path worse than -0.6 ps, so the hold margin is 10 ps.
+TOP_ECO_SETUP_MARGIN = 5
+TOP_ECO_HOLD_GUARD = 15
 
 define top_eco
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD)
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD)
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_route.sdc
 	$(call top_gate,5_route,sdc setup chains placement,1)

@@ -108,6 +108,51 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# Setup: on each path under ECO_SETUP_MARGIN, every data-path cell that has a faster flavour takes
+# it, unless its own hold slack would fall under ECO_HOLD_GUARD. Run closure-2's first ECO left one
+# path at -4.6 ps (u_row_stats.u_merge.row_1[27]_reg/D), on which sign-off read the same figure.
+proc hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_guard $::env(ECO_HOLD_GUARD)
+set setup_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set path_cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set path_cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $path_cells] {
+    set cell [get_cells $name]
+    set faster [twin $cell -1]
+    if {$faster eq "" || [clock_cell $cell] || [hold_slack $cell] <= $hold_guard} {
+      continue
+    }
+    replace_cell $cell $faster
+    incr count
+  }
+  puts "ECO setup round $round: [llength $paths] endpoints under $setup_margin ps, $count swapped faster"
+  incr setup_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+
 # Hold: on each path under the margin, the data-path cell with the most setup slack takes the
 # next slower flavour, as long as its setup slack stays above the guard
 set hold_swaps 0
@@ -157,7 +202,7 @@ for {set round 1} {$round <= 12} {incr round} {
     break
   }
 }
-puts "ECO swaps: $slew_swaps faster for slew, $hold_swaps slower for hold"
+puts "ECO swaps: $slew_swaps faster for slew, $setup_swaps faster for setup, $hold_swaps slower for hold"
 
 report_routed_figures ECO after
 # The summary line above read -1370.7 ps at SS in run closure-1 while the path reports below read

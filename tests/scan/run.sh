@@ -31,7 +31,7 @@ for tool in python3 yosys verilator; do
   command -v "$tool" >/dev/null || { echo "missing tool: $tool"; exit 1; }
 done
 python3 -c 'import numpy' 2>/dev/null || { echo "missing Python package: numpy"; exit 1; }
-models=("$root/tb/cells/ICGx1_ASAP7_75t_R.v" "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeregfile_128x64.v")
+models=("$root"/tb/cells/ICG*.v "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeregfile_128x64.v")
 for file in "$netlist" ${tile:+"$tile"} "${models[@]}"; do
   [ -f "$file" ] || { echo "missing file: $file"; exit 1; }
 done
