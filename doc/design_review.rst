@@ -252,6 +252,7 @@ the run that shows the result.
        ahead and each tile pin ahead by the tile's insertion delay. ``clock_report.tcl`` writes
        the figures per corner.
      - Open after closure-1: SS spread 147.3 ps, port skew 96.4 / 57.7 / 71.5 ps at SS / FF / TT, clock slew 66.1 ps at TT (13 pins), 8,979 hold buffers, since the output bank's registers sit behind gates clocked at the target (C2). Tree trial top-cts-9 met the spread and port skew at the tree (77.5 ps, 37.1 / 25.8 / 27.6 ps) but was not routed.
+       Closed in closure-2 (sign-off ``clocks`` passes): the registers aim at the median arrival, the bank's gates drive their leaves directly, and clock nets over 55 ps of slew at the tree are split. Routed, the flow's report reads SS spread 94.8 ps, port skew 37.7 / 25.9 / 27.9 ps at SS / FF / TT, clock slew 52.5 ps at TT (no pin over 60), 7,760 hold buffers; the tiles' pins sit 164.7 to 188.5 ps and the SRAM pins 70 to 93 ps ahead of the register mean at SS. closure-2 started from closure-1's placement, so a clean run has still to show it.
    * - C2
      - ``p_ready`` misses setup into the output bank's clock gates.
      - -51.3 ps at SS in the top's run (8 endpoints), -83.0 ps in flat timing: the gates were
@@ -260,6 +261,7 @@ the run that shows the result.
        delay buffers in front of its clock pin until it is clocked at the registers' target
        (``READY_GATE_LEAD`` = 0).
      - Open after closure-1: -7.3 ps at SS in the top's run (3 endpoints, into ``u_p_output.read_pointer[2]_reg``), -21.6 ps in flat timing (from -83.0 ps), into the same register and the bank gates 4 and 0.
+       Met in the top's sign-off in closure-2: the gates are SLVT ICGx3 that drive their leaves without a trunk, the bank aims 40 ps after the register target (its registers landed 33.8 to 49.7 ps after it at the tree) and the read pointer 40 ps, the four far gates get a repeater on their enables, and the flow carries 25 ps of setup margin on the cells that ``p_ready`` reaches. The flow's own routed report reads the worst gate enable +4.6 ps without that margin; flat timing: see runs/closure-2.rst.
    * - C3
      - ``rst_n`` is timed as an input synchronous to ``clk``.
      - Its 555.5 ps input delay and the crossing bound left its path into
@@ -276,6 +278,7 @@ the run that shows the result.
        ``scan_en`` by a tree built by location: at most 20 sinks on a BUFx4f leaf, nodes of 8
        BUFx8 (584 buffers for 8,525 sinks).
      - Closed for the scan enable in closure-1: no pin of its tree is over a limit at any corner. Two other pins stay over the slew limit (row spadefish_smx:electrical).
+       Closed in closure-2: sign-off ``electrical`` passes, with the slew margin of the repair after global routing at 30% and the routed ECO's slew swaps (4 drivers).
    * - C5
      - The routed ECO rerouted the whole design.
      - top-eco-1 stopped at 438,354 violations; hold -5.9 ps at SS, -3.8 ps at TT, -5.5 ps at FF
@@ -285,6 +288,7 @@ the run that shows the result.
        ``5_4_eco`` of ``make top-route``. In trial top-eco-5 on signoff-2's layout it took hold to
        +9.1 ps at SS and +3.2 ps at FF with 16 swaps.
      - Closed at both levels in closure-1: 150 swaps (26 for slew, 124 for hold), hold met at SS, TT and FF in both modes; LVS and routing pass on the swapped layout; flat timing still reads -2.2 ps of hold at FF inside ``u_tile0`` (``stage_valid[1]_reg``), which stays open.
+       Open again in closure-2: after 377 swaps (a setup round added, hold margin 10 ps) the top's sign-off reads hold -0.6 ps at FF in both modes on one path, ``u_tile6/sum_out[11]`` into ``u_row_stats.capture_sums[185]_reg/D``, whose cells have no slower flavour left; setup is met at SS.
    * - C6
      - The top's static IR drop at the register files is over its limit.
      - VDD 4.60% and VSS 4.73% against 2.7%.

@@ -155,3 +155,20 @@ read of ``VT_IN``. vt-tile-1 and vt-top-1 wrote theirs after the extraction. The
 ``make tile-recover-fault`` hands the script a database that does not exist, which must fail::
 
     VT FAIL no database .../results/asap7/smx_tile/base/no_such.odb
+
+Trial vt-top-2: the rewritten script on closure-1's top
+========================================================
+
+``make top-recover`` at commit 539d9ad (the script of 4589b87), in a clone whose build folder was
+run closure-1's, on its routed top (``5_route.odb``) with the tile's unrecovered views. Of 33,958
+candidates the first round swapped 4,244 and took 96 back, by cell slack and by endpoint; the
+second round then found 28 new setup misses, ``u_p_output.read_pointer[2]_reg/D`` at worst, took
+cells back for two more passes, and stopped with::
+
+    VT FAIL new misses that no swapped cell explains: {setup u_p_output.read_pointer[2]_reg/D} {setup u_p_output.g_bank[4].u_gate.u_icg/ENA} {setup u_p_output.g_bank[0].u_gate.u_icg/ENA}
+
+closure-1's top was not closed: these ``p_ready`` endpoints read -7.3 ps in its sign-off and sit
+under the script's margin before any swap, so the script's rule that every new miss be explained
+by a swap cannot hold there. The recovery starts from a closed top, as planned; this trial only
+shows that the script refuses an open one rather than writing a database. No database was
+written.

@@ -249,6 +249,33 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - n/a
      - n/a
      - 6,640 hold buffers (counted)
+   * - top-cts-12 (trial, closure-1's placement)
+     - spadefish_smx
+     - clock tree, then global route; detailed routing stopped
+     - -10.9 (flow, ``scan_out[4]``); bank gates -27.9 at global route (flow, with its 25 ps margin)
+     - -17.2 (flow)
+     - +8.8 (flow)
+     - 0 at global route
+     - n/a
+     - 6,728 hold buffers (counted)
+   * - top-cts-13 and route (closure-2)
+     - spadefish_smx
+     - GDS, sign-off OPEN (slack)
+     - +8.3
+     - 0
+     - -0.6 (1 endpoint)
+     - 0
+     - 0
+     - 6,349 cells, 95,659 die
+   * - vt-top-2 (trial, closure-1's top)
+     - spadefish_smx
+     - leakage recovery, stopped (the top was not closed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no database written
    * - vt-tile-2 (trial, closure-1's tile)
      - smx_tile
      - leakage recovery on the routed database
@@ -266,18 +293,20 @@ Records
   first run (the unbuffered scan tail port and the constant sign bits of P).
 - ``spadefish_smx-place.rst``: the top's floorplan and placement, the ``scan_en`` paths that
   kept it from the placed timing target, and the placement that meets it.
-- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-11.
+- ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-13.
 - ``spadefish_smx-eco.rst``: the trials of the hold and slew ECO on the routed top (top-eco-1 to
   top-eco-5).
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
-  vt-top-1, vt-tile-2).
+  vt-top-1, vt-tile-2, vt-top-2).
+- ``closure-2.rst``: run closure-2, the second closure pass: the top from its clock tree on, on
+  closure-1's placement, with its sign-off and the project's own checks.
 - ``closure-1.rst``: run closure-1, the first closure pass from one ``make signoff`` in a clean
   checkout, with the fixes C1 to C8 and what each gained.
 - ``signoff-2.rst``: run signoff-2, the second complete pass, from one ``make signoff`` in a clean
   checkout, with the changes since signoff-1 and what they gained.
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
-- ``reports/``: excerpts of run closure-1's clock and timing reports at both levels, its sign-off
+- ``reports/``: excerpts of run closure-2's clock and timing reports (the tile's from closure-1) at both levels, its sign-off
   verdict lines and the project's own checks, written by ``scripts/report_excerpts.sh``, and the
   verdict lines of signoff-1's rerun; each file's first line names the report and run it comes
   from.

@@ -12,47 +12,49 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-1 (records in `runs/`): one `make signoff` from a clean checkout of
-commit `c22a9bc` into an empty build folder, moved to commit `b2b702e` (a change to the routed
-ECO's write alone) before its ECO stage, which rebuilt both levels from synthesis to GDS, ran
-`signoff` on each with `--record` and then the project's own checks and the hand-off views
-(`runs/closure-1.rst`). The tile is signed off (SIGNOFF PASS). The top is not: its run ended SIGNOFF FAIL, where the only failed item was the pending row of the IR drop, which now passes (the row is removed since); slack, clocks and electrical are open and on the pending list (`tb/pending`).
+Figures come from run closure-2 (`runs/closure-2.rst`) unless the row says otherwise. closure-2
+rebuilt the top from its clock tree to GDS at commit `9f164e2`, on the placed database of run
+closure-1, ran its routed ECO again at commit `3e710eb` and signed the top off with `make
+signoff-top`; the tile's layout, views and sign-off are those of run closure-1 (`runs/closure-1.rst`:
+one `make signoff` from a clean checkout of `c22a9bc`), whose inputs have not changed since. No
+run from a clean checkout has yet shown closure-2's figures. The tile is signed off (SIGNOFF
+PASS). The top is not: it ends SIGNOFF OPEN, 28 checks passed, with one hold path 0.6 ps short at
+FF as the only open item (`tb/pending`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | closure-1 |
-| clock, top | as above, both modes | setup -7.3 ps (SS, 3 endpoints, `p_ready` into `u_p_output.read_pointer[2]_reg`); hold and recovery met at every corner in both modes | closure-1 |
-| flat timing, both levels | as above | func: setup -21.6 ps (SS, `p_ready`), hold +3.1 ps (SS), -2.2 ps (FF, inside `u_tile0`); shift: setup +930.4 ps, hold +8.8 ps | closure-1, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 96.4 ps (SS), 57.7 ps (FF), 71.5 ps (TT); slew 66.1 ps (TT, 13 pins); SS spread 147.3 ps; 8,979 hold buffers | closure-1, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | 2 pins over (334.4 ps at most), none on the scan enable | closure-1 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-1 bench |
+| clock, top | as above, both modes | setup +8.3 ps (SS); hold -0.6 ps (FF, 1 endpoint, `u_tile6/sum_out[11]` into `u_row_stats.capture_sums[185]_reg`), met at SS and TT; recovery met | closure-2 |
+| flat timing, both levels | as above | func: setup -0.5 ps (SS, `p_ready` into a bank gate), hold +5.0 ps (SS), -10.0 ps (FF, tile outputs into the top's registers); shift: setup +936.3 ps, hold +8.1 ps (FF) | closure-2, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 37.7 ps (SS), 25.9 ps (FF), 27.9 ps (TT); slew 52.5 ps (TT, no pin over 60); SS spread 94.8 ps; 7,760 hold buffers | closure-2, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | met at every corner in both modes | closure-2 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-2 bench |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 2.13% (VDD and VSS), at the register files | closure-1 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 0.8%, RVT 0.5% (no recovery in this run); recovery of closure-1's tile in trial vt-tile-2: RVT 72.4%, SLVT 0.1% | closure-1, `make vt-mix`; trial vt-tile-2 |
-| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); tile 0.014 mW after the recovery of trial vt-tile-2 | closure-1, `make leakage`; trial vt-tile-2 |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files | closure-2 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 1.1% (no recovery in this run); recovery of closure-1's tile in trial vt-tile-2: RVT 72.4%, SLVT 0.1% | closure-2, `make vt-mix`; trial vt-tile-2 |
+| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); tile 0.014 mW after the recovery of trial vt-tile-2 | closure-2, `make leakage`; trial vt-tile-2 |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-1 |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, LVS clean, DRC clean outside the stock rules | closure-1 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists; a skipped flop fails | closure-1, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-1 |
+| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-2, closure-1 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, LVS clean, DRC clean outside the 18 rules that stock blocks break too (194 of 968 windows run) | closure-2 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists; a skipped flop fails | closure-2, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-2, closure-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
 GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS with its own clock tree (a
-spine down the central channel), asynchronous reset inputs, a scan enable buffer tree, the M8
-straps under the bumps, and an ECO by Vt swaps that meets hold at every corner without routing
-again; the top's static IR drop; the hand-off views.
+spine down the central channel, the registers balanced to the median arrival, the output bank's
+gates clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps
+under the bumps, and a routed ECO by Vt swaps; in the top's sign-off: setup including `p_ready`,
+port skew, clock slew, every slew limit and the static IR drop; the hand-off views.
 
-Open, each in `tb/pending` with its figure: the top's setup on `p_ready` (-7.3 ps), its port skew
-and clock slew (the output bank's registers sit about 100 ps after the mean arrival behind gates
-clocked for `p_ready`), two slew misses on SLVT cells, the Vt mix and leakage at both levels
-(the recovery is a stage of its own, tried on the tile in vt-tile-2), and flat timing where it
-fails. The design is therefore not signed off. The tree trial top-cts-9 met the port skew and
-spread at the tree and leaves `p_ready` 25 ps short there (`runs/spadefish_smx-cts.rst`).
+Open, each in `tb/pending` with its figure: one hold path at the top's FF corner (-0.6 ps), flat
+timing where it fails, the Vt mix and leakage at both levels (the recovery is a stage of its own,
+tried on the tile in vt-tile-2), and a run of `make signoff` from a clean checkout that shows
+closure-2's figures. The design is therefore not signed off.
 
 ## RTL freeze
 
