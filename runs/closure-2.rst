@@ -155,7 +155,8 @@ Three weaknesses found in this pass, each now in the flow or on the pending list
 - The timing repair after global routing removed the repeater on bank gate 0's enable again.
 - The hold of paths out of the tiles reads up to 9.4 ps worse in flat timing than with the
   tile's view, as the hold into them did in closure-1 (12.9 ps); ``flow.sdc`` now gives the
-  registers that the tiles' outputs reach 15 ps more hold uncertainty, which no run has used yet.
+  registers that the tiles' outputs reach 15 ps more hold uncertainty; tree trial top-cts-14
+  shows its cost at the tree (8,248 hold buffers against 6,751) and was not routed.
 
 The ECO's summary line (``sta::worst_slack_scene``) read -1297.7 ps at SS after the first ECO's
 swaps, while the worst path of each corner, now printed beside it, read -4.6 ps at SS; after the

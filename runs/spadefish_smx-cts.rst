@@ -417,3 +417,9 @@ routing's repair has still to buffer, ``u_score_input.g_slice[7].u_gate`` -8.8 p
 and ``u_tile0/scan_en`` -2.8 ps, which the flow times from the clock edge while sign-off holds
 ``scan_en`` at 0 in ``func``. The P pins had 128.9 ps left and the tiles' ``rst_n`` hold +8.8 ps
 with the flow's 15 ps added (+23.8 ps without).
+
+Tree trial top-cts-14 (commit 2a5369f, ``make top-cts`` on the same placement) differs from
+top-cts-13 only in ``flow.sdc``'s 15 ps of extra hold uncertainty on the 4,154 registers that the
+tiles' outputs reach, which flat timing in closure-2 asked for. Hold misses before repair rose from
+2,677 to 4,840 and the hold buffers from 6,751 to 8,248; setup after the tree's repair stayed at
+-10.9 ps (flow) and the worst hold at +8.8 ps. It was not routed.

@@ -30,8 +30,8 @@ set_clock_uncertainty -setup 60 $ready_clock_pins
 # Flat timing read the hold of paths from the tiles' outputs into the top's registers up to 9.4 ps
 # worse than the top did with the tile's view (run closure-2: u_tile6/sum_out[11] into
 # u_row_stats.capture_sums[185]_reg/D at -10.0 ps flat against -0.6 ps), so the registers that
-# the tiles' outputs reach carry 15 ps more hold uncertainty in the flow as well (not yet run in a
-# flow). Registers and clock gates have a CLK pin, and the macros' clock pins are named clk.
+# the tiles' outputs reach carry 15 ps more hold uncertainty in the flow as well (tree trial
+# top-cts-14: 8,248 hold buffers against 6,751). Registers and clock gates have a CLK pin, and the macros' clock pins are named clk.
 set tile_load_clock_pins {}
 set tile_outputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == output"]
 foreach pin [get_fanout -from $tile_outputs -endpoints_only -flat] {
