@@ -34,13 +34,17 @@ set_timing_derate -early 0.95
 
 read_routed_parasitics $::env(VT_OUT)_before
 
-# Repair margins, in ps
+# Margins, in ps: VT_SETUP_MARGIN and VT_HOLD_MARGIN where given, else the repair's
 set setup_margin 0
-if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+if {[env_var_exists_and_non_empty VT_SETUP_MARGIN]} {
+  set setup_margin $::env(VT_SETUP_MARGIN)
+} elseif {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
   set setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 set hold_margin 0
-if {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
+if {[env_var_exists_and_non_empty VT_HOLD_MARGIN]} {
+  set hold_margin $::env(VT_HOLD_MARGIN)
+} elseif {[env_var_exists_and_non_empty HOLD_SLACK_MARGIN]} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 puts "VT margins: setup $setup_margin ps at SS, hold $hold_margin ps"
@@ -116,7 +120,7 @@ puts "VT cells counted as scripts/vt_mix.tcl counts them: clock tree, clock gate
   cells in, taps, fillers and decaps out"
 report_mix before
 report_routed_figures VT before
-set setup_before [expr {[sta::worst_slack_scene slow max] * 1e12}]
+set setup_before [worst_path_slack slow max]
 
 # Flavours from fast to slow
 set flavours {SL L R}
@@ -513,7 +517,7 @@ for {set step 1} {$step <= 2} {incr step} {
 report_routed_figures VT after
 report_mix after
 set misses [find_misses $baseline]
-set setup_after [expr {[sta::worst_slack_scene slow max] * 1e12}]
+set setup_after [worst_path_slack slow max]
 
 # Swaps by flavour
 set swaps [dict create]

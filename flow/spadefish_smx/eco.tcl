@@ -153,6 +153,69 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Clock gates still under the setup margin: the buffers that clock the gate alone take the next
+# slower flavour, one step a round, which clocks the gate and its registers later. In run
+# closure-2 the routed tree clocked u_p_output.g_bank[7]'s gate 114 ps earlier than the tree's own
+# estimate, 65 ps ahead of g_bank[0]'s, and the gate's enable from p_ready read +8.3 ps in the top's
+# sign-off and -0.5 ps in flat timing. The hold round below then restores the hold of the paths
+# into the gate's registers.
+proc private_clock_buffers {pin} {
+  set buffers {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] != 1 || [llength $drivers] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend buffers $cell
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  return $buffers
+}
+set clock_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set count 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint lib_pin_name] ne "ENA"} {
+      continue
+    }
+    set gate [get_cells -of_objects $endpoint]
+    if {![string match ICG* [get_property $gate ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    foreach cell [private_clock_buffers $clock_pin] {
+      set slower [twin $cell 1]
+      if {$slower ne ""} {
+        puts "ECO clock round $round: [get_full_name $cell] ([get_property $cell ref_name]) before\
+          [get_full_name $clock_pin] to [get_name $slower]"
+        replace_cell $cell $slower
+        incr count
+        break
+      }
+    }
+  }
+  puts "ECO clock round $round: $count private clock buffers of gates under $setup_margin ps swapped slower"
+  incr clock_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+
 # Hold: on each path under the margin, the data-path cell with the most setup slack takes the
 # next slower flavour, as long as its setup slack stays above the guard
 set hold_swaps 0
@@ -202,7 +265,8 @@ for {set round 1} {$round <= 12} {incr round} {
     break
   }
 }
-puts "ECO swaps: $slew_swaps faster for slew, $setup_swaps faster for setup, $hold_swaps slower for hold"
+puts "ECO swaps: $slew_swaps faster for slew, $setup_swaps faster for setup, $clock_swaps clock buffers slower,\
+  $hold_swaps slower for hold"
 
 report_routed_figures ECO after
 # The summary line above read -1370.7 ps at SS in run closure-1 while the path reports below read
