@@ -112,19 +112,26 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 	exit $${PIPESTATUS[0]}
 
 # Flat timing of the top with the tiles' own netlists and parasitics
-flat-timing:
+# $(call flat_timing,TOP_RUN,TILE_RUN,LOG_PREFIX) times one pair of sign-off runs in both modes at SS
+# and FF
+define flat_timing
 	mkdir -p build/signoff
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl \
-	      > build/signoff/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-	    grep "^flat " build/signoff/flat_$${mode}_$$corner.log || failed=1; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(1) FLAT_TILE_RUN=$(2) \
+	      sta -no_splash -exit scripts/flat_timing.tcl > build/signoff/$(3)_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep "^flat " build/signoff/$(3)_$${mode}_$$corner.log || failed=1; \
 	  done; \
 	done; \
-	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TILE_RUN=build/signoff/no_such_run sta -no_splash -exit scripts/flat_timing.tcl \
+	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_RUN=$(1) FLAT_TILE_RUN=build/signoff/no_such_run \
+	  sta -no_splash -exit scripts/flat_timing.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/without the tile run flat timing gave \1 passes and \2 failures/'; \
 	exit $$failed
+endef
+
+flat-timing:
+	$(call flat_timing,build/signoff/spadefish_smx,build/signoff/smx_tile,flat)
 
 # Scan shift through every chain of both levels, and once through a tile chain with a skipped
 # flop, which must fail
@@ -135,30 +142,76 @@ scan-shift:
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with a skipped flop the shift gave \1 passes and \2 failures/'
 
 # Share of SLVT and RVT cells at each level
-vt-mix:
+# $(call vt_mix,TILE_ODB,TOP_ODB)
+define vt_mix
 	failed=0; \
-	VT_LEVEL=smx_tile VT_ODB=$(TILE_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
-	VT_LEVEL=spadefish_smx VT_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	VT_LEVEL=smx_tile VT_ODB=$(1) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	VT_LEVEL=spadefish_smx VT_ODB=$(2) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
 	exit $$failed
+endef
+
+vt-mix:
+	$(call vt_mix,$(TILE_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.odb)
 
 # TT leakage of each level; the top counts the SRAM models and the tile's typical view.
 # The fault run hands the script a database that does not exist, which must fail.
+# $(call leakage,TILE_ODB,TOP_ODB,TILE_TYPICAL_LIB,LOG_SUFFIX)
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LEAK_TOP_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib \
-  $(TILE_WORK)/views/smx_tile_typical.lib
+LEAK_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
-leakage: leakage-fault
+define leakage
 	mkdir -p build/signoff
 	failed=0; \
-	LEAK_LEVEL=smx_tile LEAK_ODB=$(TILE_RESULTS)/6_final.odb \
-	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_smx_tile.log || failed=1; \
-	LEAK_LEVEL=spadefish_smx LEAK_ODB=$(TOP_RESULTS)/6_final.odb LEAK_MACRO_LIBS="$(LEAK_TOP_LIBS)" \
-	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_spadefish_smx.log || failed=1; \
+	LEAK_LEVEL=smx_tile LEAK_ODB=$(1) \
+	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_smx_tile$(4).log || failed=1; \
+	LEAK_LEVEL=spadefish_smx LEAK_ODB=$(2) LEAK_MACRO_LIBS="$(LEAK_MACRO_LIBS) $(3)" \
+	  openroad -exit -no_init -no_splash scripts/leakage.tcl | tee build/signoff/leakage_spadefish_smx$(4).log || failed=1; \
 	exit $$failed
+endef
+
+leakage: leakage-fault
+	$(call leakage,$(TILE_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.odb,$(TILE_WORK)/views/smx_tile_typical.lib,)
 
 leakage-fault:
 	! LEAK_LEVEL=smx_tile LEAK_ODB=build/no_such.odb openroad -exit -no_init -no_splash scripts/leakage.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on a missing database the check gave \1 passes and \2 failures/'
+
+# Leakage recovery of both levels from their closed databases (flow variant "recovered"), and the
+# recovered levels' sign-off under their own names against the closed layouts ([frozen] in
+# signoff/*.recovered.toml), flat timing, scan shift, Vt mix and leakage
+RECOVERED_STEPS = signoff-tile-recovered signoff-top-recovered flat-timing-recovered scan-shift-recovered \
+  vt-mix-recovered leakage-recovered
+
+.PHONY: recover $(RECOVERED_STEPS)
+
+recover: | $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(TILE_VT_VIEWS)/smx_tile_slow.lib
+	$(MAKE) --no-print-directory top-recover
+
+signoff-tile-recovered: | $(TILE_VT_RESULTS)/6_final.odb
+	mkdir -p build/signoff
+	signoff run signoff/smx_tile.recovered.toml -j $(SIGNOFF_CORES) --record --out build/signoff/smx_tile.recovered 2>&1 \
+	  | tee build/signoff/smx_tile.recovered.log; \
+	exit $${PIPESTATUS[0]}
+
+signoff-top-recovered: | $(TOP_VT_RESULTS)/6_final.odb
+	mkdir -p build/signoff
+	signoff run signoff/spadefish_smx.recovered.toml -j $(SIGNOFF_TOP_CORES) --record --out build/signoff/spadefish_smx.recovered 2>&1 \
+	  | tee build/signoff/spadefish_smx.recovered.log; \
+	exit $${PIPESTATUS[0]}
+
+flat-timing-recovered:
+	$(call flat_timing,build/signoff/spadefish_smx.recovered,build/signoff/smx_tile.recovered,flat_recovered)
+
+scan-shift-recovered:
+	tests/scan/run.sh smx_tile $(TILE_VT_RESULTS)/6_final.v
+	tests/scan/run.sh spadefish_smx $(TOP_VT_RESULTS)/6_final.v $(TILE_VT_RESULTS)/6_final.v
+
+vt-mix-recovered:
+	$(call vt_mix,$(TILE_VT_RESULTS)/6_final.odb,$(TOP_VT_RESULTS)/6_final.odb)
+
+leakage-recovered:
+	$(call leakage,$(TILE_VT_RESULTS)/6_final.odb,$(TOP_VT_RESULTS)/6_final.odb,$(TILE_VT_VIEWS)/smx_tile_typical.lib,_recovered)
 
 # Pictures of both levels' routed clock trees, committed in doc/images
 .PHONY: clock-images

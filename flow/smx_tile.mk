@@ -13,11 +13,12 @@ TILE_FLOW = $(call orfs,$(TILE_CONFIG),$(TILE_WORK))
 TILE_FUNC = $(TILE_PROJECT)/flow/smx_tile/func.sdc
 TILE_SHIFT = $(TILE_PROJECT)/flow/smx_tile/shift.sdc
 
-# $(call tile_gate,STAGE,CHECKS[,LEGAL]) runs the gates in both modes
+# $(call tile_gate,STAGE,CHECKS[,LEGAL[,FLOW]]) runs the gates in both modes, in the flow FLOW
+# (the closed tile's by default)
 define tile_gate
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
+	$(or $(4),$(TILE_FLOW)) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
 	  GATE_STAGE=$(1) GATE_SDC=$(TILE_FUNC) GATE_CHECKS='$(2)' GATE_LEGAL=$(or $(3),0)
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
+	$(or $(4),$(TILE_FLOW)) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
 	  GATE_STAGE=$(1) GATE_SDC=$(TILE_SHIFT) GATE_CHECKS=sdc
 endef
 
@@ -64,35 +65,56 @@ endef
 
 # Leakage recovery by Vt swap, a stage of its own on the closed tile (5_route to 5_5_vt). The
 # signed-off design does not take it in: the recovery starts from that design.
+# The recovered tile is finished in a flow variant of its own (recovered), whose 5_route is the
+# swapped database, so that the closed tile's 6_final and views stay as they were signed off.
+TILE_VT_FLOW = $(TILE_FLOW) FLOW_VARIANT=recovered
+TILE_VT_RESULTS = $(TILE_WORK)/results/asap7/smx_tile/recovered
+TILE_VT_VIEWS = $(TILE_WORK)/views_recovered
+
 define tile_recover
 	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
 	  VT_IN=5_route VT_OUT=5_5_vt $(VT_SETTINGS)
+	mkdir -p $(TILE_VT_RESULTS)
+	cp $(TILE_RESULTS)/5_5_vt.odb $(TILE_VT_RESULTS)/5_route.odb
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_VT_RESULTS)/5_route.sdc
+	$(call tile_finish_in,$(TILE_VT_FLOW),$(TILE_VT_RESULTS),$(TILE_WORK)/reports/smx_tile_recovered.png)
+	$(call tile_views_in,$(TILE_VT_FLOW),$(TILE_VT_VIEWS))
 endef
 
 # Fill and the last repair buffers join the supplies only in the final stage, so the
 # supply gate waits for it.
-define tile_finish
-	$(TILE_FLOW) do-finish
-	$(TILE_FLOW) do-gds
-	$(call tile_gate,6_final,sdc setup chains placement supply,1)
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/clock_report.tcl \
+# $(call tile_finish_in,FLOW,RESULTS,PNG) finishes the routed database of a flow variant
+define tile_finish_in
+	$(1) do-finish
+	$(1) do-gds
+	$(call tile_gate,6_final,sdc setup chains placement supply,1,$(1))
+	$(1) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_6_final REPORT_STAGE=6_final
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_report.tcl \
+	$(1) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_report.tcl \
 	  RUN_LOG_NAME_STEM=timing_6_final REPORT_STAGE=6_final
-	klayout -zz -rd gds=$(TILE_RESULTS)/6_final.gds -rd png=$(TILE_WORK)/reports/smx_tile.png -rd width=600 \
+	klayout -zz -rd gds=$(2)/6_final.gds -rd png=$(3) -rd width=600 \
 	  -r $(TILE_PROJECT)/flow/common/layout_image.py
 endef
 
-# $(call tile_view,CORNER) writes one corner's model, and the LEF with the slow one
+define tile_finish
+	$(call tile_finish_in,$(TILE_FLOW),$(TILE_RESULTS),$(TILE_WORK)/reports/smx_tile.png)
+endef
+
+# $(call tile_view,CORNER[,FLOW,DIR]) writes one corner's model, and the LEF with the slow one,
+# each corner in a session of its own
 define tile_view
-	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
-	  VIEW_CORNER=$(1) VIEW_STAGE=6_final VIEW_DIR=$(TILE_WORK)/views
+	$(or $(2),$(TILE_FLOW)) run RUN_SCRIPT=$(TILE_PROJECT)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
+	  VIEW_CORNER=$(1) VIEW_STAGE=6_final VIEW_DIR=$(or $(3),$(TILE_WORK)/views)
+endef
+
+define tile_views_in
+	$(call tile_view,slow,$(1),$(2))
+	$(call tile_view,typical,$(1),$(2))
+	$(call tile_view,fast,$(1),$(2))
 endef
 
 define tile_views
-	$(call tile_view,slow)
-	$(call tile_view,typical)
-	$(call tile_view,fast)
+	$(call tile_views_in,$(TILE_FLOW),$(TILE_WORK)/views)
 endef
 
 .PHONY: tile tile-synth tile-floorplan tile-gpl tile-place tile-cts tile-route tile-recover tile-recover-fault tile-finish tile-views tile-clean
@@ -150,7 +172,11 @@ $(TILE_RESULTS)/6_final.odb: | $(TILE_RESULTS)/5_route.odb
 	$(tile_finish)
 
 tile-clean:
-	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/views
+	rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects $(TILE_WORK)/views \
+	  $(TILE_WORK)/views_recovered
 
 $(TILE_WORK)/views/smx_tile_slow.lib: | $(TILE_RESULTS)/6_final.odb
 	$(tile_views)
+
+$(TILE_VT_VIEWS)/smx_tile_slow.lib: | $(TILE_RESULTS)/5_route.odb
+	$(tile_recover)

@@ -12,10 +12,12 @@ TOP_FLOW = $(call orfs,$(TOP_CONFIG),$(TOP_WORK))
 TOP_FUNC = $(TOP_PROJECT)/flow/spadefish_smx/func.sdc
 TOP_SHIFT = $(TOP_PROJECT)/flow/spadefish_smx/shift.sdc
 
+# $(call top_gate,STAGE,CHECKS[,LEGAL[,FLOW]]) runs the gates in both modes, in the flow FLOW (the
+# closed top's by default)
 define top_gate
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
+	$(or $(4),$(TOP_FLOW)) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_func \
 	  GATE_STAGE=$(1) GATE_SDC=$(TOP_FUNC) GATE_CHECKS='$(2)' GATE_LEGAL=$(or $(3),0)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
+	$(or $(4),$(TOP_FLOW)) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/gate.tcl RUN_LOG_NAME_STEM=gate_$(1)_shift \
 	  GATE_STAGE=$(1) GATE_SDC=$(TOP_SHIFT) GATE_CHECKS=sdc
 endef
 
@@ -90,23 +92,39 @@ endef
 
 # Leakage recovery by Vt swap, a stage of its own on the closed top (5_route to 5_5_vt). The
 # signed-off design does not take it in: the recovery starts from that design.
+# It reads the recovered tile's views (make tile-recover), and is finished in a flow variant of its
+# own (recovered), so that the closed top's 6_final stays as it was signed off.
+TOP_TILE_VT = TILE_VIEWS=$(TOP_PROJECT)/build/smx_tile/views_recovered \
+  TILE_GDS=$(TOP_PROJECT)/build/smx_tile/results/asap7/smx_tile/recovered/6_final.gds
+TOP_VT_FLOW = $(TOP_FLOW) FLOW_VARIANT=recovered $(TOP_TILE_VT)
+TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/spadefish_smx/recovered
+
 define top_recover
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
+	$(TOP_FLOW) $(TOP_TILE_VT) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/vt_recover.tcl RUN_LOG_NAME_STEM=vt \
 	  VT_IN=5_route VT_OUT=5_5_vt VT_SDC=$(TOP_PROJECT)/flow/spadefish_smx/flow.sdc $(VT_SETTINGS)
+	mkdir -p $(TOP_VT_RESULTS)
+	cp $(TOP_RESULTS)/5_5_vt.odb $(TOP_VT_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_VT_RESULTS)/5_route.sdc
+	$(call top_finish_in,$(TOP_VT_FLOW),$(TOP_VT_RESULTS),$(TOP_WORK)/reports/spadefish_smx_recovered.png)
+endef
+
+# $(call top_finish_in,FLOW,RESULTS,PNG) finishes the routed database of a flow variant
+define top_finish_in
+	$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(1) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/net_names.tcl RUN_LOG_NAME_STEM=net_names
+	$(1) do-6_report elapsed
+	$(1) do-gds
+	$(call top_gate,6_final,sdc setup chains placement supply,1,$(1))
+	$(1) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_6_final REPORT_STAGE=6_final
+	$(1) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/routed_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_6_final REPORT_STAGE=6_final
+	klayout -zz -rd gds=$(2)/6_final.gds -rd png=$(3) -rd width=600 \
+	  -r $(TOP_PROJECT)/flow/common/layout_image.py
 endef
 
 define top_finish
-	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/net_names.tcl RUN_LOG_NAME_STEM=net_names
-	$(TOP_FLOW) do-6_report elapsed
-	$(TOP_FLOW) do-gds
-	$(call top_gate,6_final,sdc setup chains placement supply,1)
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/clock_report.tcl \
-	  RUN_LOG_NAME_STEM=clock_6_final REPORT_STAGE=6_final
-	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/common/routed_report.tcl \
-	  RUN_LOG_NAME_STEM=timing_6_final REPORT_STAGE=6_final
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd png=$(TOP_WORK)/reports/spadefish_smx.png -rd width=600 \
-	  -r $(TOP_PROJECT)/flow/common/layout_image.py
+	$(call top_finish_in,$(TOP_FLOW),$(TOP_RESULTS),$(TOP_WORK)/reports/spadefish_smx.png)
 endef
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-recover top-eco top-finish
@@ -135,7 +153,7 @@ top-cts: | $(TOP_RESULTS)/3_place.odb
 top-route: | $(TOP_RESULTS)/4_cts.odb
 	$(top_route)
 
-top-recover: | $(TOP_RESULTS)/5_route.odb
+top-recover: | $(TOP_RESULTS)/5_route.odb $(TOP_PROJECT)/build/smx_tile/views_recovered/smx_tile_slow.lib
 	$(top_recover)
 
 top-eco: | $(TOP_RESULTS)/5_3_fillcell.odb

@@ -4,9 +4,13 @@
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-# FLAT_TILE_RUN may name another tile run; the fault run in the Makefile names a missing one.
+# FLAT_TOP_RUN and FLAT_TILE_RUN may name other runs, such as those of the recovered levels; the
+# fault run in the Makefile names a missing tile run.
 set top_run build/signoff/spadefish_smx
 set tile_run build/signoff/smx_tile
+if {[info exists ::env(FLAT_TOP_RUN)]} {
+  set top_run $::env(FLAT_TOP_RUN)
+}
 if {[info exists ::env(FLAT_TILE_RUN)]} {
   set tile_run $::env(FLAT_TILE_RUN)
 }

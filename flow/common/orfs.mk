@@ -16,5 +16,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) WORK_HOME
 
 # Leakage recovery by Vt swap (flow/common/vt_recover.tcl): the candidates, ranked by TT leakage
 # gained per ps of SS setup slack lost, are swapped in this many rounds down the ranking. Setup
-# and hold keep the margins of the level's repair (SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN).
-VT_SETTINGS = VT_ROUNDS=8
+# keeps VT_SETUP_MARGIN ps at SS: trial vt-tile-2 kept the repair's 0 ps and ended at +0.1 ps,
+# the script read within 0.7 ps of sign-off in vt-tile-1, and flat timing reads paths inside a
+# tile 4 to 6 ps worse than the tile's own run. Hold keeps the level's repair margin
+# (HOLD_SLACK_MARGIN); a swap to a slower flavour only adds to it.
+VT_SETTINGS = VT_ROUNDS=8 VT_SETUP_MARGIN=10

@@ -10,7 +10,8 @@ export DESIGN_NICKNAME = spadefish_smx
 include $(TOP_FLOW_DIR)/../common/settings.mk
 
 # Macro views
-# The tile's views come from its own flow. TILE_VIEWS may point at another set for a trial.
+# The tile's views and GDS come from its own flow. TILE_VIEWS and TILE_GDS may point at another
+# set, such as the recovered tile's.
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 SRAM_LEFS = $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIBS = $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
@@ -21,7 +22,8 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/smx_tile_typical.lib
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/smx_tile/results/asap7/smx_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT_DIR)/build/smx_tile/results/asap7/smx_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis, with the tile as a black box from its Liberty view
