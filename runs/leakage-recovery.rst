@@ -172,3 +172,59 @@ under the script's margin before any swap, so the script's rule that every new m
 by a swap cannot hold there. The recovery starts from a closed top, as planned; this trial only
 shows that the script refuses an open one rather than writing a database. No database was
 written.
+
+vt-tile-3: the recovered tile to sign-off
+=========================================
+
+The script of vt-tile-2 with 10 ps of setup kept at SS (``VT_SETUP_MARGIN``, where vt-tile-2 kept
+the repair's 0 ps and ended at +0.1 ps), its summary slack taken from the path search
+(``worst_path_slack``), and the new ``make tile-recover``: the swap, then the swapped database
+finished in the flow variant ``recovered`` (fill, final report, GDS), the flow's gates in both
+modes, and the three views, each corner in a session of its own. It ran on run closure-1's tile
+(``5_route.odb``, the same inputs as the tile of every later run), copied to a scratch build
+folder, at the working tree of commit 7193733, ``make tile-recover ORFS_CORES=2``: 11 minutes, of
+which the swap took 208 s. The script's lines::
+
+    VT margins: setup 10 ps at SS, hold 10 ps
+    VT misses before: 0 setup, 49 hold, 0 slew
+    VT step 1: 15338 candidates
+    VT after slow setup 10.2 ps, hold 26.6 ps
+    VT after fast setup 167.6 ps, hold 8.6 ps
+    VT after: 19679 cells, SLVT 0.1%, LVT 27.2%, RVT 72.6%, TT leakage 0.01430 mW
+    VT swaps: 14201 (L to R 14198, SL to R 2, SL to L 1), 404 taken back on the way
+    VT LVT cells left: 482 clock cells, 2479 XOR, XNOR or HA, 1261 on the critical structures,
+      0 without a slower twin that leaks less, 734 short of SS slack, 404 taken back
+    VT stopped: 734 cells have SS slack under their loss plus the 10 ps margin (median slack
+      17.1 ps, 90th percentile 28.0 ps, median loss 15.5 ps)
+
+What stopped further swaps: of the 5,360 LVT cells left, 2,479 are XOR, XNOR and half adders,
+whose RVT fast views lack arcs, 1,261 sit on the running-sum loop and the max broadcast, 482
+drive clock nets, and 734 would lose more SS slack than they have above the margin.
+
+``make signoff-tile-recovered`` (``signoff/smx_tile.recovered.toml``, 6 threads, 16 minutes):
+**SIGNOFF PASS**, 28 checks passed. ``frozen`` against the closed tile's ``6_final.odb``: logic,
+placement, pins and outline unchanged; cells resized 14,201, moved 0, added 0, removed 0, nets
+rerouted 0. ``signoff run signoff/smx_tile.recovered.toml --release`` on the same build (4
+threads, 16 minutes): **SIGNOFF PASS**, 29 checks passed, the record among them; not applicable:
+macros, antenna, rebuilt (no view of the tile is committed), levels, faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - smx_tile, sign-off figures
+     - closed (closure-1)
+     - recovered (vt-tile-3)
+   * - setup at SS, hold at FF
+     - +54.1 ps, +8.4 ps
+     - +10.2 ps, +8.6 ps
+   * - power on the random-score workload (TT)
+     - 2.925 mW
+     - 2.844 mW
+   * - static IR drop, VDD / VSS
+     - 0.084% / 0.078%
+     - 0.084% / 0.078%
+
+The project's scripts on the recovered ``6_final.odb``: ``scripts/vt_mix.tcl`` passed (SLVT 0.1%,
+LVT 27.2%, RVT 72.6% of 19,679 cells; before, RVT failed at 0.5%), and ``scripts/leakage.tcl``
+gave 0.01430 mW at the Liberty's state average (0.00985 mW by the timer), against 0.03026 mW
+(0.02223 mW) closed: 53% less. The LVT cells left hold 83.5% of it.

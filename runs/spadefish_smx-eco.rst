@@ -1,5 +1,5 @@
 ===========================================
-spadefish_smx ECO on the routed top, 1 to 5
+spadefish_smx ECO on the routed top, 1 to 6
 ===========================================
 
 top-eco-1
@@ -100,3 +100,61 @@ tree (``scan_enable_tree.tcl``) replaces them. The worst setup path of the clock
 setup figures of the first line again include the reset paths that only this database has. We
 did not run sign-off on this trial's database; the next full pass runs the stage inside
 ``make signoff``.
+
+top-eco-6: a clock round for the gates on ``p_ready``
+=====================================================
+
+Run closure-2's routed top read the enable of ``u_p_output.g_bank[7].u_gate`` at +8.3 ps in the
+top's sign-off and -0.5 ps in flat timing at SS. Its path was read in both (``signoff run`` and
+``scripts/flat_timing.tcl`` with a full clock report): the data arrive alike, and the difference
+is the port budget's reference pin, ``u_p_output.g_bank[0].slice_q[34]_reg/CLK`` at 551.4 ps in
+the top's run and a tile register, ``u_tile4/g_lane[6].stage4_score[7]_reg/CLK``, at 560.2 ps in
+flat timing, whose mean arrival counts the tiles' registers. The gate's clock pin arrives at
+413.5 ps, 138 ps ahead of the reference, while the tree's own estimate at the clock-tree stage
+had put it at 527.9 ps, 14 ps after bank 0's gate; routed, it is 65 ps ahead of bank 0's. The
+branch (``clkbuf_spine_10`` down to ``clkbuf_delay_446``) is the same cell for cell in
+``4_cts.odb`` and ``6_final.odb``; its routed wires are faster than the placement estimate
+(``clkbuf_1_0_0_clknet_spine_10`` drives 32.8 fF routed against 44.2 fF estimated), and the
+global-routing estimate read the same as the tree's.
+
+``eco.tcl`` now has a clock round between the setup and the hold rounds: a clock gate whose
+enable is still under the setup margin has the buffers that clock it alone (each driving only the
+next one, up to the gate's clock pin) stepped to the next slower flavour, one a round, and the hold
+round after it mends the paths into the gate's registers. It ran on closure-2's filled database
+(``5_3_fillcell.odb``) in a scratch build folder with the flow's constraints of commit 3a7b589,
+``make top-eco TOP_ROUTE_CORES=4``, then ``make top-finish`` and ``signoff run ... --only timing``::
+
+    ECO setup round 1: 3 endpoints under 5 ps, 11 swapped faster
+    ECO clock round 1: clkbuf_delay_446 (BUFx4f_ASAP7_75t_L) before u_p_output.g_bank[7].u_gate.u_icg/CLK to BUFx4f_ASAP7_75t_R
+    ECO clock round 1: clkbuf_delay_447 (BUFx4f_ASAP7_75t_L) before u_p_output.g_bank[3].u_gate.u_icg/CLK to BUFx4f_ASAP7_75t_R
+    ECO hold round 1: 2162 endpoints under 10 ps, 1549 swapped slower
+    ECO swaps: 4 faster for slew, 11 faster for setup, 2 clock buffers slower, 1858 slower for hold
+
+The flow read bank 7's enable at +2.5 ps (was -2.3 ps) with its 25 ps of extra setup uncertainty
+on these pins. The hold round had 2,162 endpoints under its margin, not 346 as in closure-2,
+because these constraints give the registers behind the tiles' outputs 15 ps more hold
+uncertainty, which the tree and the repair before routing had not seen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closure-2
+     - top-eco-6
+   * - sign-off setup at SS, bank 7's enable
+     - +8.3 ps (worst)
+     - +11.2 ps (worst is ``u_row_stats.u_merge.row_1[27]_reg``, +10.5 ps)
+   * - sign-off hold at FF
+     - -0.6 ps (``capture_sums[185]``)
+     - -0.6 ps, the same path
+   * - flat timing, func at SS: setup
+     - -0.5 ps
+     - +5.4 ps
+   * - flat timing, func at FF: hold
+     - -10.0 ps
+     - -10.0 ps, the same paths
+
+The sign-off figures are from its setup and hold reports at SS and FF; flat timing ran on the
+sign-off's parasitics with the tile of closure-1. The round went into ``eco.tcl`` (commit
+74865e9). It gains what one delay buffer's flavour gives, 3 to 6 ps; the estimate's error on the
+branch is not removed.
