@@ -228,3 +228,42 @@ The project's scripts on the recovered ``6_final.odb``: ``scripts/vt_mix.tcl`` p
 LVT 27.2%, RVT 72.6% of 19,679 cells; before, RVT failed at 0.5%), and ``scripts/leakage.tcl``
 gave 0.01430 mW at the Liberty's state average (0.00985 mW by the timer), against 0.03026 mW
 (0.02223 mW) closed: 53% less. The LVT cells left hold 83.5% of it.
+
+vt-top-3 to vt-top-5: the top on the recovered tile
+===================================================
+
+``make top-recover ORFS_CORES=2`` on the routed top of trial top-eco-6 (closure-2's top with the
+ECO's clock round, ``5_route.odb``; sign-off read it OPEN at -0.6 ps of hold on one path), with
+vt-tile-3's recovered tile views, in a scratch build folder at commit 7193733 plus the script's
+changes below. The top reads the flow's constraints (``flow.sdc``), whose extra setup uncertainty
+on ``p_ready``'s gates (25 ps) and hold uncertainty behind the tiles' outputs (15 ps) leave two
+setup and 953 hold endpoints under the script's margins before any swap.
+
+- vt-top-3 (the script of 7193733): round 7 of the first step stopped it with ``VT FAIL new misses
+  that no swapped cell explains`` on the enables of banks 7, 3 and 0, as in vt-top-2. No
+  database was written.
+- vt-top-4: the cells that load the clock paths of ``p_ready``'s gates and registers kept their
+  flavour as well (96 nets, 128 cells). Same stop, same endpoints.
+- The path into bank 7's enable, read before and after swapping every other LVT cell that has an
+  RVT twin (29,590 cells, a probe on the same database and parasitics), gained 0.28 ps, all in
+  the data path: ``rebuffer11846`` from 27.48 to 27.77 ps and ``place8066`` from 20.02 to
+  20.05 ps, with no swapped cell on the path or on its nets. The timer carries the worst slew of
+  all of a cell's inputs to its output, so a slower driver on a side input of the OA21 that takes
+  ``p_ready`` slows the stages after it.
+- vt-top-5: the fanin of the other inputs of the ``p_ready`` structure is kept too (143 cells, 884
+  on their nets, against 37 and 116). The script ran through (371 s)::
+
+    VT before: 42359 cells, SLVT 0.9%, LVT 94.4%, RVT 4.6%, TT leakage 0.07525 mW
+    VT before slow setup 2.5 ps, hold 9.3 ps
+    VT before fast setup 109.5 ps, hold -15.6 ps
+    VT after slow setup 2.5 ps, hold 9.4 ps
+    VT after fast setup 109.5 ps, hold -15.5 ps
+    VT after: 42359 cells, SLVT 0.8%, LVT 24.2%, RVT 75.0%, TT leakage 0.03999 mW
+    VT swaps: 29848 (L to R 29790, SL to L 25, SL to R 33), 1709 taken back on the way
+    VT LVT cells left: 2517 clock cells, 610 XOR, XNOR or HA, 5127 on the critical structures,
+      0 without a slower twin that leaks less, 284 short of SS slack, 1703 taken back
+    VT stopped: 292 cells have SS slack under their loss plus the 10 ps margin (median slack
+      18.0 ps, 90th percentile 28.3 ps, median loss 16.1 ps)
+
+  The slacks are the flow's, with its extra uncertainties; the worst of each did not move. The
+  clock-path keeping of vt-top-4 stays in the script; this trial does not show that it is needed.

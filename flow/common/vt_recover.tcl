@@ -215,7 +215,7 @@ proc clock_path_nets {pin} {
 # their nets as well, since input capacitance differs by flavour, so their delays stay as closed.
 set critical [dict create]
 
-proc keep_structure {label direction pins} {
+proc keep_structure {label direction pins {side_inputs 0}} {
   global critical
   if {[llength $pins] == 0} {
     puts "VT FAIL no pins found for the $label"
@@ -225,6 +225,19 @@ proc keep_structure {label direction pins} {
     set cells [get_fanin -flat -only_cells -to $pins]
   } else {
     set cells [get_fanout -flat -only_cells -from $pins]
+  }
+  # With side_inputs, the fanin of the structure's other inputs is kept as well: the timer carries
+  # the worst slew of all of a cell's inputs to its output, so a slower side input slows the next
+  # stage of the path (trial vt-top-3, where p_ready's OA21 and the buffer after it moved 0.3 ps
+  # with no swapped cell on the path).
+  if {$side_inputs} {
+    set inputs {}
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction == input"] {
+      if {![sta::is_clock $pin]} {
+        lappend inputs $pin
+      }
+    }
+    set cells [concat $cells [get_fanin -flat -only_cells -to $inputs]]
   }
   set outputs [get_pins -quiet -of_objects $cells -filter "direction == output"]
   set nets [get_nets -quiet -of_objects $outputs]
@@ -244,7 +257,7 @@ if {$::env(DESIGN_NAME) eq "smx_tile"} {
     u_max_unit.bc_max*_reg/D u_max_unit.bc_shift*_reg/D}]
   keep_structure "max broadcast to the tiles" from [get_pins -quiet {u_max_unit.bc_max*_reg/Q*
     u_max_unit.bc_shift*_reg/Q* u_max_unit.bc_half*_reg/Q*}]
-  keep_structure "p_ready path" from [get_ports -quiet p_ready]
+  keep_structure "p_ready path" from [get_ports -quiet p_ready] 1
 }
 
 # Port budgets count from a reference register's clock pin, so the registers on its clock path
@@ -270,6 +283,28 @@ foreach cell [get_cells -quiet -of_objects $reference_nets] {
 puts "VT reference pins of the port budgets: [lsort -unique $references],\
   [llength $reference_nets] nets on their clock paths"
 puts "VT cells kept for the critical structures and the reference clock paths: [dict size $critical]"
+
+# The gates and registers on p_ready are clocked on purpose, and their setup margin is the
+# smallest at the top, so the cells that load their clock paths keep their flavour too: in trial
+# vt-top-3 the swaps of such loads moved these gates' clock by a fraction of a ps, and their
+# enables' slack with it, with no swapped cell on the data path.
+if {$::env(DESIGN_NAME) ne "smx_tile"} {
+  set ready_clock_nets {}
+  foreach cell [get_cells -quiet [get_fanout -flat -only_cells -from [get_ports -quiet p_ready]]] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        lappend ready_clock_nets {*}[clock_path_nets $pin]
+      }
+    }
+  }
+  set ready_clock_nets [lsort -unique $ready_clock_nets]
+  set before [dict size $critical]
+  foreach cell [get_cells -quiet -of_objects $ready_clock_nets] {
+    dict set critical [get_full_name $cell] 1
+  }
+  puts "VT clock paths of the p_ready gates and registers: [llength $ready_clock_nets] nets,\
+    [expr {[dict size $critical] - $before}] more cells kept"
+}
 
 # Misses new or worse than known
 proc find_misses {known} {
