@@ -77,25 +77,45 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	! $(CHECK_TILE) CHECK_CONFIG=build/fault_config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
 
-# Sign-off of both levels, the project's own checks and the hand-off views
-# Each level's run records its figures in runs/signoff.csv (--record), which is then committed.
-# Every step runs, and the target fails at the end if any of them failed. The tile's sign-off
-# runs beside the top's flow, which needs only the tile's views.
-SIGNOFF_STEPS = signoff-tile signoff-top flat-timing scan-shift vt-mix leakage handoff
+# Sign-off of both levels, closed and then recovered, the project's own checks and the hand-off
+# views
+# Each level's runs record their figures in runs/signoff.csv (--record), which is then committed;
+# the recovered level's run comes last. Every step runs, and the target fails at the end if any
+# of them failed. The tile's sign-off, its recovery and the recovered tile's sign-off run beside
+# the top's flow, which needs only the closed tile's views; the closed top's sign-off runs beside
+# the top's recovery.
+SIGNOFF_STEPS = signoff-tile signoff-top
+CHECK_STEPS = flat-timing scan-shift vt-mix leakage
+AFTER_STEPS = signoff-top-recovered $(CHECK_STEPS) flat-timing-recovered scan-shift-recovered vt-mix-recovered \
+  leakage-recovered handoff
+# The top's sign-off shares the machine with the top's recovery
+SIGNOFF_BESIDE_CORES = 11
 
-.PHONY: signoff $(SIGNOFF_STEPS) leakage-fault
+.PHONY: signoff $(SIGNOFF_STEPS) $(CHECK_STEPS) leakage-fault handoff handoff-commit
 
 signoff:
 	mkdir -p build/signoff
+	rm -f build/signoff/failed_steps
 	failed=""; \
 	$(MAKE) --no-print-directory $(TILE_WORK)/views/smx_tile_slow.lib || failed="$$failed tile"; \
-	$(MAKE) --no-print-directory signoff-tile > build/signoff/signoff-tile.out 2>&1 & tile_job=$$!; \
+	( $(MAKE) --no-print-directory signoff-tile > build/signoff/signoff-tile.out 2>&1 \
+	    || echo signoff-tile >> build/signoff/failed_steps; \
+	  $(MAKE) --no-print-directory $(TILE_VT_VIEWS)/smx_tile_slow.lib > build/signoff/tile-recover.out 2>&1 \
+	    || echo tile-recover >> build/signoff/failed_steps; \
+	  $(MAKE) --no-print-directory signoff-tile-recovered > build/signoff/signoff-tile-recovered.out 2>&1 \
+	    || echo signoff-tile-recovered >> build/signoff/failed_steps ) & tile_job=$$!; \
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.odb || failed="$$failed top"; \
-	wait $$tile_job || failed="$$failed signoff-tile"; \
-	cat build/signoff/signoff-tile.out; \
-	for step in $(filter-out signoff-tile,$(SIGNOFF_STEPS)); do \
+	wait $$tile_job; \
+	cat build/signoff/signoff-tile.out build/signoff/tile-recover.out build/signoff/signoff-tile-recovered.out; \
+	( $(MAKE) --no-print-directory signoff-top SIGNOFF_TOP_CORES=$(SIGNOFF_BESIDE_CORES) > build/signoff/signoff-top.out 2>&1 \
+	    || echo signoff-top >> build/signoff/failed_steps ) & top_job=$$!; \
+	$(MAKE) --no-print-directory top-recover || failed="$$failed top-recover"; \
+	wait $$top_job; \
+	cat build/signoff/signoff-top.out; \
+	for step in $(AFTER_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	if [ -f build/signoff/failed_steps ]; then failed="$$failed $$(tr '\n' ' ' < build/signoff/failed_steps)"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
@@ -224,18 +244,24 @@ clock-images: | $(TILE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	  openroad -gui -no_splash -threads $(ORFS_CORES) flow/common/clock_image.tcl
 	test -s doc/images/smx_tile_clock.png && test -s doc/images/spadefish_smx_clock.png
 
-# Hand-off views of the top: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC
+# Hand-off views of the recovered top: GDS with the tiles merged, LEF, SS and FF Liberty (each
+# corner in a session of its own, from the constraints without the port drivers), netlist, SPEF and
+# SDC. The LEF and Liberty are committed in handoff/ (make handoff-commit), and the recovered
+# top's sign-off compares them with the ones just built ([[rebuilt]]).
 HANDOFF = build/handoff
 
-handoff: | $(TOP_RESULTS)/6_final.odb
+handoff: | $(TOP_VT_RESULTS)/6_final.odb
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(TOP_VT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(HANDOFF); \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/spadefish_smx.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/spadefish_smx.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/spadefish_smx.spef
+	cp $(TOP_VT_RESULTS)/6_final.gds $(HANDOFF)/spadefish_smx.gds
+	cp $(TOP_VT_RESULTS)/6_final.v $(HANDOFF)/spadefish_smx.v
+	cp $(TOP_VT_RESULTS)/6_final.spef $(HANDOFF)/spadefish_smx.spef
 	cp flow/spadefish_smx/func.sdc $(HANDOFF)/spadefish_smx_func.sdc
 	cp flow/spadefish_smx/shift.sdc $(HANDOFF)/spadefish_smx_shift.sdc
 	ls -l $(HANDOFF)
+
+handoff-commit: | $(HANDOFF)/spadefish_smx.lef
+	cp $(HANDOFF)/spadefish_smx.lef $(HANDOFF)/spadefish_smx_slow.lib $(HANDOFF)/spadefish_smx_fast.lib handoff/
