@@ -267,3 +267,29 @@ setup and 953 hold endpoints under the script's margins before any swap.
 
   The slacks are the flow's, with its extra uncertainties; the worst of each did not move. The
   clock-path keeping of vt-top-4 stays in the script; this trial does not show that it is needed.
+
+vt-top-5 to sign-off
+--------------------
+
+The recovered top of vt-top-5, finished in the variant ``recovered`` (21 minutes with the swap),
+went through every step that ``make signoff`` now runs on the recovered levels, on the same
+scratch build with vt-tile-3's recovered tile, at commit 897791c:
+
+- ``make signoff-top-recovered`` (``signoff/spadefish_smx.recovered.toml``, 4 threads, 78
+  minutes): SIGNOFF FAIL, 29 checks passed, failed: slack. The one miss is the hold path that
+  closure-2's top already missed, now -0.5 ps at FF in both modes (``u_tile6/sum_out[11]`` into
+  ``u_row_stats.capture_sums[185]_reg/D``); with the row for it gone from the pending list it is
+  a failure, not an open item. ``frozen`` passed: logic, placement, pins and outline unchanged,
+  29,848 cells resized, none moved, added or removed, no net rerouted. Setup +10.9 ps at SS,
+  clocks, electrical, IR (2.12%), DRC and LVS passed.
+- flat timing on the two recovered runs: func setup +4.4 ps at SS and hold -9.9 ps at FF, the
+  same paths as closed; shift met at both corners.
+- the scan shift passed through all 9 chains of the recovered top and the recovered tile's chain.
+- Vt mix: tile SLVT 0.1%, RVT 72.6% of 19,679 cells; top SLVT 0.8%, RVT 75.0% of 42,359; both pass.
+- TT leakage of the top with its macros, at the Liberty's state average: 2.3602 mW (2.3955 mW
+  closed); its own cells 0.0400 mW (0.0753 mW closed), the SRAM and register-file models
+  2.3202 mW.
+- ``make handoff`` wrote the recovered top's GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC.
+
+The database is closure-2's top, which is not closed, so none of this is the recovered design's
+sign-off; it shows that the stage and its checks run through.
