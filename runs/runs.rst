@@ -285,6 +285,42 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - n/a
      - n/a
      - RVT 72.4% of 19,679 cells
+   * - top-eco-6 (trial, closure-2's top)
+     - spadefish_smx
+     - routed ECO with the clock round, sign-off ``--only timing``
+     - +10.5 (sign-off)
+     - 0
+     - -0.6 (sign-off, FF)
+     - n/a
+     - n/a
+     - flat timing: setup +5.4 at SS, hold -10.0 at FF
+   * - vt-tile-3 (trial, closure-1's tile)
+     - smx_tile
+     - recovery, finish, sign-off and ``--release``
+     - +10.2 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - n/a
+     - clean
+     - SIGNOFF PASS; RVT 72.6% of 19,679 cells
+   * - vt-top-3, vt-top-4 (trials, top-eco-6's top)
+     - spadefish_smx
+     - recovery stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no database written
+   * - vt-top-5 (trial, top-eco-6's top)
+     - spadefish_smx
+     - recovery, finish, sign-off, own checks, hand-off views
+     - +10.9 (sign-off)
+     - 0
+     - -0.5 (sign-off, FF)
+     - n/a
+     - clean
+     - SIGNOFF FAIL (slack); RVT 75.0% of 42,359 cells
 
 Records
 =======
@@ -295,9 +331,10 @@ Records
   kept it from the placed timing target, and the placement that meets it.
 - ``spadefish_smx-cts.rst``: the top's clock tree trials, top-cts-1 to top-cts-13.
 - ``spadefish_smx-eco.rst``: the trials of the hold and slew ECO on the routed top (top-eco-1 to
-  top-eco-5).
+  top-eco-6).
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
-  vt-top-1, vt-tile-2, vt-top-2).
+  vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
+  through sign-off.
 - ``closure-2.rst``: run closure-2, the second closure pass: the top from its clock tree on, on
   closure-1's placement, with its sign-off and the project's own checks.
 - ``closure-1.rst``: run closure-1, the first closure pass from one ``make signoff`` in a clean
