@@ -32,8 +32,8 @@ FF as the only open item (`tb/pending`).
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
 | static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files | closure-2 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 1.1% (no recovery in this run); recovery of closure-1's tile in trial vt-tile-2: RVT 72.4%, SLVT 0.1% | closure-2, `make vt-mix`; trial vt-tile-2 |
-| TT leakage | before and after recovery | tile 0.030 mW, top 2.40 mW of its own and its macros' (no recovery in this run); tile 0.014 mW after the recovery of trial vt-tile-2 | closure-2, `make leakage`; trial vt-tile-2 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 1.1%. Recovered in trials: tile SLVT 0.1%, RVT 72.6% of 19,679 cells (SIGNOFF PASS); top SLVT 0.8%, RVT 75.0% of 42,359 (on closure-2's top, which is not closed) | closure-2, `make vt-mix`; trials vt-tile-3, vt-top-5 |
+| TT leakage | before and after recovery, per level and for the block | tile 0.0303 to 0.0143 mW; top's own cells 0.0753 to 0.0400 mW, with its SRAM and register-file models 2.3955 to 2.3602 mW; block (eight tiles, the top's own cells, the macros) 2.638 to 2.475 mW, Liberty state average | `make leakage`, `make leakage-recovered` in trials vt-tile-3, vt-top-5 |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
 | outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-2, closure-1 |
@@ -100,14 +100,28 @@ fail), `signoff run --only lock,design,bench,mutants,coverage` at both levels, t
 through global placement with its gates, `signoff run --early` on both levels, and the floorplan
 and scan check (and the same check on a bad settings file, which must fail).
 
-`make signoff` rebuilds both levels from synthesis to GDS, runs `signoff` on each (the tile's run
-beside the top's flow) with `--record`, and then the project's own checks: flat timing in both
-modes at SS and FF (`flat-timing`), the scan shift through every chain of both levels
-(`scan-shift`), the Vt mix (`vt-mix`) and TT leakage (`leakage`), and the hand-off views
-(`handoff`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff`). Every step
-runs, and the target fails at the end if any failed. From an empty build folder it takes about
-four hours on this 15-core machine, over an hour of it in the top's detailed routing (signoff-1
-and signoff-2).
+`make signoff` rebuilds both levels from synthesis to GDS and signs them off, closed and then
+recovered, in one run from an empty build folder:
+
+1. the tile from synthesis to GDS and its views;
+2. beside the top's flow: the tile's `signoff` run, its leakage recovery (`make tile-recover`: Vt
+   swaps on the routed tile, finished in the flow variant `recovered`, with its own views) and the
+   recovered tile's `signoff` run (`signoff/smx_tile.recovered.toml`);
+3. the top from synthesis to GDS on the closed tile's views, with its routed ECO;
+4. the closed top's `signoff` run, beside the top's recovery on the recovered tile's views (`make
+   top-recover`);
+5. the recovered top's `signoff` run (`signoff/spadefish_smx.recovered.toml`), then the project's
+   own checks on both the closed and the recovered levels: flat timing in both modes at SS and
+   FF (`flat-timing`, `flat-timing-recovered`), the scan shift through every chain
+   (`scan-shift`, `scan-shift-recovered`), the Vt mix (`vt-mix`, `vt-mix-recovered`) and TT
+   leakage (`leakage`, `leakage-recovered`), and the hand-off views of the recovered top
+   (`handoff`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff`).
+
+Each `signoff` run records its figures (`--record`); the recovered configurations keep the
+levels' names, so the locked limits apply, and add `[frozen]` against the closed layout. Every
+step runs, and the target fails at the end if any failed. The closed levels' own steps took
+about five hours from an empty build folder on this 15-core machine (closure-1); the recovery
+adds its stage and the recovered levels' sign-off to that.
 Tile utilization and the channels between tiles are held by the floorplan check of `make
 check`. The skew at the port registers is judged by the `clocks` check of `signoff` itself;
 `flow/common/clock_report.tcl` writes the tree's latency, spread, port skew, clock slew and
@@ -117,6 +131,6 @@ The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and
 route stage ends with an ECO on the routed, filled database (`flow/spadefish_smx/eco.tcl`) that
 fixes the last slew and hold misses by Vt swaps alone, so that no net is routed again. The
 leakage recovery by Vt swap (`flow/common/vt_recover.tcl`, `make tile-recover` and `make
-top-recover`) is a stage of its own on the closed design and not part of `make signoff`
+top-recover`, or `make recover` for both) is a stage of its own on the closed design
 (`runs/leakage-recovery.rst`). `make clock-images` draws both levels' routed clock trees into
 `doc/images/`.
