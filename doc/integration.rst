@@ -10,8 +10,8 @@ are specified in the Interface document, and the design itself in the Specificat
 Views
 =====
 
-The Makefile builds the hand-off views of the top level into ``build/handoff`` (``make handoff``),
-once the top is routed; ``make signoff`` builds them from a clean checkout with everything else.
+The Makefile builds the hand-off views of the recovered top into ``build/handoff`` (``make
+handoff``), once the top is routed and recovered; ``make signoff`` builds them from a clean checkout with everything else.
 Each Liberty corner is written in a session of its own, from the constraints without the port
 drivers.
 
@@ -35,7 +35,9 @@ drivers.
      - the constraints of both modes, ``func`` and ``shift``
 
 The Vt mix of each level (``make vt-mix``) and the TT leakage (``make leakage``) are reported by
-the project's own scripts. The leakage recovery ECO is not written yet.
+the project's own scripts. The views are now those of the top after leakage recovery; the
+Hand-off notes give what is delivered, how it is rebuilt, and the figures before and after the
+recovery.
 
 Outline and pins
 ================

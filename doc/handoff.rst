@@ -1,0 +1,237 @@
+===========================
+Spadefish-SMX hand-off notes
+===========================
+
+Spadefish-SMX is delivered as one hard macro, ``spadefish_smx``: eight hardened ``smx_tile``
+instances, sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64``, with its own logic around
+them, in ASAP7. The Interface document gives the ports and their behaviour, and the Integration
+notes the outline, pins and power. This note says what is handed off, how it is rebuilt, what the
+chip must meet, and what stands open. Each figure names the run that made it; ``runs/runs.rst``
+lists the runs and their commits.
+
+Status
+======
+
+No release has been made: there is no ``v1.0`` tag, and ``signoff run --release`` has not passed
+at the top. The closed tile is signed off (SIGNOFF PASS, run closure-1, and again in the run of
+``make signoff`` that ``runs/runs.rst`` lists last), and so is the recovered tile (trial
+vt-tile-3: SIGNOFF PASS and ``--release`` PASS, on a build whose tile is the same, byte for byte,
+as that of every clean run since closure-1). The top is not signed off; what stands open is in
+"Open items" below. The recovered top's figures below come from trial vt-top-5, whose closed top
+(closure-2's, with the ECO of trial top-eco-6) is itself not closed.
+
+What is delivered
+=================
+
+``make handoff`` writes the views of the recovered top (the closed top after leakage recovery,
+flow variant ``recovered``) into ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``spadefish_smx.gds``
+     - the full layout, with the recovered tile's GDS merged into each ``smx_tile`` instance and the
+       SRAM macros as the kit's cells
+   * - ``spadefish_smx.lef``
+     - abstract: signal pins, supply pins and routing obstructions on M1 to M7; the supplies on M8
+       and M9
+   * - ``spadefish_smx_slow.lib``, ``spadefish_smx_fast.lib``
+     - timing models of the ports at SS and FF, each written in a session of its own from the
+       functional constraints without their port drivers, so that no driver's delay is counted into
+       the arcs and the fast model has the fast clock-to-output
+   * - ``spadefish_smx.v``
+     - Verilog netlist of the top, with the tiles as instances
+   * - ``spadefish_smx.spef``
+     - parasitics of the top extracted by the flow (sign-off extracts its own)
+   * - ``spadefish_smx_func.sdc``, ``spadefish_smx_shift.sdc``
+     - the constraints of both modes, as sign-off reads them
+
+The LEF and the two Liberty views are also committed in ``handoff/`` (``make handoff-commit`` copies
+them there after a release run), and the recovered top's sign-off compares the committed files with
+the ones just built (``[[rebuilt]]``).
+
+How it is rebuilt
+=================
+
+Everything is built from the committed files by ``make signoff`` from a clean checkout into an
+empty build folder (``build/`` may be a link to a cache folder). It needs OpenROAD,
+OpenROAD-flow-scripts with its ASAP7 platform (``FLOW_HOME``), Yosys with ``read_slang``, Verilator,
+Icarus Verilog, KLayout, Python 3 with NumPy, and the machine's ``signoff`` command. In order:
+
+1. the tile from synthesis to GDS and its views (``build/smx_tile``);
+2. beside the top's flow: the tile's sign-off, its leakage recovery (``make tile-recover``: Vt
+   swaps on the routed tile, finished in the variant ``recovered``, views in
+   ``build/smx_tile/views_recovered``) and the recovered tile's sign-off;
+3. the top from synthesis to GDS on the closed tile's views, with its routed ECO;
+4. the closed top's sign-off, beside the top's recovery (``make top-recover``, on the recovered
+   tile's views);
+5. the recovered top's sign-off, flat timing, the scan shift, the Vt mix and the TT leakage of both
+   the closed and the recovered levels, and the hand-off views.
+
+The closed levels are signed off with ``signoff/smx_tile.toml`` and ``signoff/spadefish_smx.toml``,
+the recovered ones with ``signoff/*.recovered.toml``, which keep the levels' names, so that the
+locked limits apply, and add ``[frozen]`` against the closed layout (logic, placement, pins and
+outline unchanged).
+
+Corners, modes and clocks
+=========================
+
+Sign-off times SS (0.63 V, 100 C), TT and FF with 5% OCV on cells and wires (10% on the SRAM
+models, which have a typical view only), 35 ps of setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Mode
+     - Clocks and settings
+   * - ``func``
+     - ``clk`` 1111 ps (900 MHz), ``reg_clk`` 4000 ps (250 MHz), asynchronous to each other;
+       ``scan_mode`` and ``scan_en`` at 0
+   * - ``shift``
+     - both clocks at 10 ns (100 MHz); ``scan_mode`` at 1; ``scan_en`` free
+
+The macro has no generated and no divided clocks. Its clock gates are ICG cells inside the macro.
+
+Resets
+======
+
+``rst_n`` and ``reg_rst_n`` are active low, may be asserted asynchronously, and are each released
+through a two-flop synchronizer inside the macro, on each clock that uses them. In ``func`` they
+have no input delay; the path from each pin to its synchronizers is bounded at 1111 ps with no hold
+check, so the chip's reset tree needs no timing against the macro's clocks. With ``scan_mode`` at 1
+the synchronizers are bypassed and the pins drive the internal resets; ``scan_mode`` is static in
+functional use.
+
+Port budgets
+============
+
+The budget of a port is the part of the cycle used outside the macro: the input delay of an input,
+the output delay of an output. It counts from the mean clock arrival at the macro's port registers,
+and assumes a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The Liberty views
+time the ports from the clock pin, with the macro's insertion delay included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Ports
+     - Clock
+     - Budget, max (min 0)
+   * - ``score_valid``, ``score_row``, ``score_half``, ``score_first``, ``score_last``,
+       ``score_data`` in; ``score_ready`` out
+     - ``clk``
+     - 500 ps
+   * - ``p_valid``, ``p_row``, ``p_half``, ``p_first``, ``p_shift``, ``p_data`` out; ``p_ready`` in
+     - ``clk``
+     - 720 ps
+   * - ``stat_valid``, ``stat_row``, ``stat_data`` out; ``stat_ready`` in
+     - ``clk``
+     - 450 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in; ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2000 ps
+   * - every port in ``shift``
+     - either
+     - 50% of 10 ns
+
+The port registers of ``clk`` arrive at 513.8 ps at SS, 399.7 ps at TT and 334.9 ps at FF after
+the ``clk`` pin (their mean, the flow's clock report of run closure-2), so a budget that counts
+from the clock pin is that much shorter for an input and longer for an output. The ``reg_clk``
+port registers arrive at 61.4 ps at SS.
+
+Scan
+====
+
+Full scan, nine chains: chains 0 to 7 shift on ``clk``, each through a segment of top flops and
+then the chain of ``u_tile`` i; chain 8 holds the ``reg_clk`` flops. ``scan_in`` and ``scan_out``
+are 9 bits wide. For shift, ``scan_mode`` is 1, both clocks run at 100 MHz and ``scan_en`` is 1.
+ASAP7's scan flop has only an inverted output, so a chain inverts at every flop it passes; the
+number of flops of each chain is in ``build/spadefish_smx/reports/asap7/spadefish_smx/base/scan_chains.txt``.
+``make scan-shift`` flushes every chain of both levels on the final netlists. No ATPG patterns are
+delivered.
+
+Vt mix
+======
+
+Counted by ``scripts/vt_mix.tcl``: every standard cell with a Vt flavour, the clock tree, clock
+gates, buffers and tie cells included, taps, fillers and decaps left out; the SRAM and
+register-file macros and the tiles (at the top) are not cells of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - closed
+     - recovered
+     - requirement
+   * - ``smx_tile``, 19,679 cells
+     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-1)
+     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (vt-tile-3)
+     - SLVT at most 32%, RVT at least 30%
+   * - ``spadefish_smx``, 42,359 cells
+     - SLVT 0.9%, LVT 94.4%, RVT 4.6% (top-eco-6)
+     - SLVT 0.8%, LVT 24.2%, RVT 75.0% (vt-top-5)
+     - SLVT at most 32%, RVT at least 30%
+
+The recovery stops where a swap would cost more SS setup slack than a cell has above 10 ps, and
+never swaps the clock cells, XOR, XNOR and half adders (whose RVT fast views lack arcs), the
+running-sum loop and the max broadcast in the tile, the max merge loop, the broadcast to the
+tiles and the ``p_ready`` path at the top (``runs/leakage-recovery.rst``).
+
+TT leakage
+==========
+
+From ``scripts/leakage.tcl``, at the Liberty's state average (the kit's TT views have no
+``cell_leakage_power``); the timer's own figure is lower. The block is the eight tiles, the top's
+own cells and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - closed
+     - recovered
+   * - one ``smx_tile``
+     - 0.0303 mW (closure-1)
+     - 0.0143 mW (vt-tile-3)
+   * - the top's own cells
+     - 0.0753 mW (top-eco-6)
+     - 0.0400 mW (vt-top-5)
+   * - sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64`` (models, typical only)
+     - 2.3202 mW
+     - 2.3202 mW
+   * - the block
+     - 2.638 mW
+     - 2.475 mW
+
+The SRAM and register-file models hold 94% of the block's leakage after recovery and have no other
+flavour.
+
+Power and IR drop
+=================
+
+On the random-score workload at TT (sign-off's ``power`` check), the recovered top of vt-top-5
+draws 179.3 mW, 2.35 mW of it leakage, and one recovered tile 2.84 mW (2.92 mW closed). The
+static drop is taken from the bump model of the Specification (section "Bump model"): each rail
+fed where its bumps land on M9, a bump every 43.2 um along rows 50 um apart per rail, 16 um pads.
+The top's worst drop is 2.12% (VDD, at the register files; limit 2.7%), the tile's 0.084% (limit
+0.3%), in closure-2 and in the recovered trials alike.
+
+Open items
+==========
+
+Each is on the pending list (``tb/pending``) with its figure, or in the run records.
+
+- The top is not yet signed off in a run from a clean checkout: see the README and the last
+  ``make signoff`` run in ``runs/runs.rst``.
+- Hold from the tiles' outputs into the top's registers at FF reads about 9.7 ps worse in flat
+  timing than with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the
+  view). The flow gives those registers 15 ps more hold uncertainty to cover it.
+- The SRAM and register-file timing and power rest on typical views only, with twice the OCV
+  derate.
+- No ATPG patterns; the chains are flushed in simulation only.
+
