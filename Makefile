@@ -83,11 +83,11 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 # the recovered level's run comes last. Every step runs, and the target fails at the end if any
 # of them failed. The tile's sign-off, its recovery and the recovered tile's sign-off run beside
 # the top's flow, which needs only the closed tile's views; the closed top's sign-off runs beside
-# the top's recovery.
+# the top's recovery, and the project's checks of the closed levels beside the recovered top's
+# sign-off.
 SIGNOFF_STEPS = signoff-tile signoff-top
 CHECK_STEPS = flat-timing scan-shift vt-mix leakage
-AFTER_STEPS = signoff-top-recovered $(CHECK_STEPS) flat-timing-recovered scan-shift-recovered vt-mix-recovered \
-  leakage-recovered handoff
+AFTER_STEPS = flat-timing-recovered scan-shift-recovered vt-mix-recovered leakage-recovered handoff
 # The top's sign-off shares the machine with the top's recovery
 SIGNOFF_BESIDE_CORES = 11
 
@@ -112,6 +112,12 @@ signoff:
 	$(MAKE) --no-print-directory top-recover || failed="$$failed top-recover"; \
 	wait $$top_job; \
 	cat build/signoff/signoff-top.out; \
+	( for step in $(CHECK_STEPS); do \
+	    $(MAKE) --no-print-directory $$step > build/signoff/$$step.out 2>&1 || echo $$step >> build/signoff/failed_steps; \
+	  done ) & checks_job=$$!; \
+	$(MAKE) --no-print-directory signoff-top-recovered || failed="$$failed signoff-top-recovered"; \
+	wait $$checks_job; \
+	for step in $(CHECK_STEPS); do cat build/signoff/$$step.out; done; \
 	for step in $(AFTER_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -133,17 +139,25 @@ signoff-top: | $(TOP_RESULTS)/6_final.odb
 
 # Flat timing of the top with the tiles' own netlists and parasitics
 # $(call flat_timing,TOP_RUN,TILE_RUN,LOG_PREFIX) times one pair of sign-off runs in both modes at SS
-# and FF
+# and FF, the four sessions side by side
 define flat_timing
 	mkdir -p build/signoff
+	rm -f build/signoff/$(3).failed
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(1) FLAT_TILE_RUN=$(2) \
+	      sta -no_splash -exit scripts/flat_timing.tcl > build/signoff/$(3)_$${mode}_$$corner.log 2>&1 \
+	      || touch build/signoff/$(3).failed ) & \
+	  done; \
+	done; \
+	wait
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_RUN=$(1) FLAT_TILE_RUN=$(2) \
-	      sta -no_splash -exit scripts/flat_timing.tcl > build/signoff/$(3)_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep "^flat " build/signoff/$(3)_$${mode}_$$corner.log || failed=1; \
 	  done; \
 	done; \
+	if [ -f build/signoff/$(3).failed ]; then failed=1; fi; \
 	! FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_RUN=$(1) FLAT_TILE_RUN=build/signoff/no_such_run \
 	  sta -no_splash -exit scripts/flat_timing.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/without the tile run flat timing gave \1 passes and \2 failures/'; \
