@@ -27,20 +27,12 @@ foreach pin [get_fanout -from [get_ports p_ready] -endpoints_only -flat] {
   }
 }
 set_clock_uncertainty -setup 60 $ready_clock_pins
-# Flat timing read the hold of paths from the tiles' outputs into the top's registers up to 9.4 ps
+# Flat timing read the hold of paths from the tiles' outputs into the top's registers up to 9.7 ps
 # worse than the top did with the tile's view (run closure-2: u_tile6/sum_out[11] into
-# u_row_stats.capture_sums[185]_reg/D at -10.0 ps flat against -0.6 ps), so the registers that
-# the tiles' outputs reach carry 15 ps more hold uncertainty in the flow as well (tree trial
-# top-cts-14: 8,248 hold buffers against 6,751). Registers and clock gates have a CLK pin, and the macros' clock pins are named clk.
-set tile_load_clock_pins {}
-set tile_outputs [get_pins -of_objects [get_cells u_tile*] -filter "direction == output"]
-foreach pin [get_fanout -from $tile_outputs -endpoints_only -flat] {
-  if {[$pin is_top_level_port]} {
-    continue
-  }
-  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "name == CLK"]
-  if {[llength $clock_pin]} {
-    lappend tile_load_clock_pins $clock_pin
-  }
-}
-set_clock_uncertainty -hold 23 $tile_load_clock_pins
+# u_row_stats.capture_sums[185]_reg/D at -10.0 ps flat against -0.6 ps; the view's clock-to-output
+# arc of that pin is 172.9 ps at FF). The tiles' arcs therefore take 6% more early derate in the
+# flow, about 10 ps on that arc, so that only the paths that leave a tile are repaired for it. Run
+# closure-3 gave the 4,154 registers that the tiles' outputs reach 15 ps more hold uncertainty
+# instead, which took their scan-in paths along: 1,861 hold endpoints in the repair after global
+# routing, which ran 65 minutes.
+set_timing_derate -early 0.89 -cell_delay [get_cells u_tile*]
