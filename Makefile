@@ -176,16 +176,17 @@ scan-shift:
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with a skipped flop the shift gave \1 passes and \2 failures/'
 
 # Share of SLVT and RVT cells at each level
-# $(call vt_mix,TILE_ODB,TOP_ODB)
+# $(call vt_mix,TILE_ODB,TOP_ODB,JUDGE): the closed levels' mix is reported (JUDGE 0), the
+# recovered levels' judged (JUDGE 1)
 define vt_mix
 	failed=0; \
-	VT_LEVEL=smx_tile VT_ODB=$(1) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
-	VT_LEVEL=spadefish_smx VT_ODB=$(2) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	VT_JUDGE=$(3) VT_LEVEL=smx_tile VT_ODB=$(1) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
+	VT_JUDGE=$(3) VT_LEVEL=spadefish_smx VT_ODB=$(2) openroad -exit -no_init -no_splash scripts/vt_mix.tcl || failed=1; \
 	exit $$failed
 endef
 
 vt-mix:
-	$(call vt_mix,$(TILE_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.odb)
+	$(call vt_mix,$(TILE_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.odb,0)
 
 # TT leakage of each level; the top counts the SRAM models and the tile's typical view.
 # The fault run hands the script a database that does not exist, which must fail.
@@ -242,7 +243,7 @@ scan-shift-recovered:
 	tests/scan/run.sh spadefish_smx $(TOP_VT_RESULTS)/6_final.v $(TILE_VT_RESULTS)/6_final.v
 
 vt-mix-recovered:
-	$(call vt_mix,$(TILE_VT_RESULTS)/6_final.odb,$(TOP_VT_RESULTS)/6_final.odb)
+	$(call vt_mix,$(TILE_VT_RESULTS)/6_final.odb,$(TOP_VT_RESULTS)/6_final.odb,1)
 
 leakage-recovered:
 	$(call leakage,$(TILE_VT_RESULTS)/6_final.odb,$(TOP_VT_RESULTS)/6_final.odb,$(TILE_VT_VIEWS)/smx_tile_typical.lib,_recovered)
