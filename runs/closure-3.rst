@@ -37,7 +37,7 @@ Steps
      - 02:12 to 03:45
      - no overflow; setup repair left -25.8 ps on ``g_bank[0]``'s enable in the flow's view (-35.5
        ps in closure-2); hold repair found 1,861 endpoints (1,046 in closure-2), inserted 1,223
-       buffers and took 65 minutes (3,901 s)
+       buffers and took 3,901 s (865 s in closure-2)
    * - top detailed routing
      - 03:45 to 04:53
      - 14 threads, 63 min 55 s, 0 violations; the machine also ran CI's check and two trials
@@ -50,8 +50,8 @@ Findings
 
 - The flow's 15 ps of extra hold uncertainty at the 4,154 registers that the tiles' outputs reach
   (commit 2a5369f) carried their scan-in paths with it: the repair after global routing had 1,861
-  hold endpoints, most at ``u_p_output.g_entry[*]`` scan inputs, and ran 65 minutes, against 25
-  minutes in closure-2. A probe on trial top-eco-6's routed top, with the flow's extraction at
+  hold endpoints, most at ``u_p_output.g_entry[*]`` scan inputs, and its repair_timing ran 3,901
+  s, against 865 s for 1,046 endpoints in closure-2. A probe on trial top-eco-6's routed top, with the flow's extraction at
   FF, counted hold endpoints under 10 ps: 69 with the functional constraints (worst -0.6 ps,
   ``u_tile6/sum_out[11]`` into ``capture_sums[185]``), 1,355 with that uncertainty (800 at scan
   inputs, -15.6 ps), and 391 with 6% more early derate on the tiles' arcs instead (7 at scan
@@ -62,8 +62,9 @@ Findings
   slew at FF, and the view's clock-to-output arc 164.1 ps; flat, the same stretch to the tile's
   first clock buffer reads 8.8 ps less. The view's arcs are indexed by load alone, so the slew at
   the tile's clock pin does not reach them.
-- Hold repair after global routing costs about 3 s a buffer here, against 0.06 s at the clock-tree
-  stage (2,730 buffers in 170 s), so hold is best closed at the tree, with margin.
+- Hold repair after global routing cost 3.2 s a buffer here (0.86 s in closure-2), against 0.06 s
+  at the clock-tree stage (2,730 buffers in 170 s), so hold is best closed at the tree, with
+  margin.
 - The routed ECO's first lines read setup -97.7 ps at SS and hold -32.1 ps at FF in the flow's
   view, and one clock pin over its slew limit, ``u_p_output.g_entry[2].g_slice[6].u_gate.u_icg/CLK``
   at 364.3 ps against 320 ps, whose driver is a clock cell that the ECO does not swap. Its clock
