@@ -16,10 +16,12 @@ Figures come from run closure-2 (`runs/closure-2.rst`) unless the row says other
 rebuilt the top from its clock tree to GDS at commit `9f164e2`, on the placed database of run
 closure-1, ran its routed ECO again at commit `3e710eb` and signed the top off with `make
 signoff-top`; the tile's layout, views and sign-off are those of run closure-1 (`runs/closure-1.rst`:
-one `make signoff` from a clean checkout of `c22a9bc`), whose inputs have not changed since. No
-run from a clean checkout has yet shown closure-2's figures. The tile is signed off (SIGNOFF
-PASS). The top is not: it ends SIGNOFF OPEN, 28 checks passed, with one hold path 0.6 ps short at
-FF as the only open item (`tb/pending`).
+one `make signoff` from a clean checkout of `c22a9bc`), whose inputs have not changed since. The
+tile is signed off (SIGNOFF PASS), closed and recovered (trial vt-tile-3). The top is not: closure-2
+ends SIGNOFF OPEN, 28 checks passed, with one hold path 0.6 ps short at FF. Run closure-3, a clean
+`make signoff` of commit `7193733`, passed the tile again and routed the top clean, and did not
+reach the top's sign-off in its session (`runs/closure-3.rst`). The Vt mix and leakage rows come
+from the recovery trials (`runs/leakage-recovery.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,12 +51,17 @@ GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS with its own
 spine down the central channel, the registers balanced to the median arrival, the output bank's
 gates clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps
 under the bumps, and a routed ECO by Vt swaps; in the top's sign-off: setup including `p_ready`,
-port skew, clock slew, every slew limit and the static IR drop; the hand-off views.
+port skew, clock slew, every slew limit and the static IR drop; the leakage recovery as a stage of
+its own with the recovered levels' sign-off against the closed layouts, which signed off the
+recovered tile (trial vt-tile-3, also with `--release`); the hand-off views and notes
+(`doc/handoff.rst`).
 
-Open, each in `tb/pending` with its figure: one hold path at the top's FF corner (-0.6 ps), flat
-timing where it fails, the Vt mix and leakage at both levels (the recovery is a stage of its own,
-tried on the tile in vt-tile-2), and a run of `make signoff` from a clean checkout that shows
-closure-2's figures. The design is therefore not signed off.
+Open, each in `tb/pending` with its figure: the top's sign-off in a clean run (closure-2's one
+hold path at FF, -0.6 ps, and flat timing's hold at FF, -10.0 ps on paths from the tiles' outputs;
+flat setup at SS reads +5.4 ps after the ECO's clock round of trial top-eco-6); the flow's new hold margin on the tiles' arcs,
+which no run has used yet; the Vt mix and leakage of a recovered design whose top is closed (the
+recovery runs through sign-off in trials vt-tile-3 and vt-top-5); and the release. The design is
+therefore not signed off.
 
 ## RTL freeze
 
