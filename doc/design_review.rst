@@ -289,6 +289,7 @@ the run that shows the result.
        +9.1 ps at SS and +3.2 ps at FF with 16 swaps.
      - Closed at both levels in closure-1: 150 swaps (26 for slew, 124 for hold), hold met at SS, TT and FF in both modes; LVS and routing pass on the swapped layout; flat timing still reads -2.2 ps of hold at FF inside ``u_tile0`` (``stage_valid[1]_reg``), which stays open.
        Open again in closure-2: after 377 swaps (a setup round added, hold margin 10 ps) the top's sign-off reads hold -0.6 ps at FF in both modes on one path, ``u_tile6/sum_out[11]`` into ``u_row_stats.capture_sums[185]_reg/D``, whose cells have no slower flavour left; setup is met at SS.
+       Still open: flat timing reads that path -10.0 ps, 9.7 ps worse than the top's run with the tile's view (``runs/closure-3.rst``). Run closure-3 repaired it with 15 ps more hold uncertainty at the registers behind the tiles, which took their scan-in paths along (1,861 hold endpoints after global routing, 65 minutes of repair) and did not reach sign-off in its session; the flow now gives the tiles' arcs 6% more early derate instead, which reads that path -10.9 ps on closure-2's layout, and no run has used it yet. The ECO also has a clock round that slows the private clock buffers of gates still short of setup (trial top-eco-6).
    * - C6
      - The top's static IR drop at the register files is over its limit.
      - VDD 4.60% and VSS 4.73% against 2.7%.
@@ -309,3 +310,4 @@ the run that shows the result.
      - ``make tile-recover`` and ``make top-recover`` are stages of their own after the routed ECO
        and are not part of ``make signoff``.
      - Closed: closure-1 ran no recovery; trial vt-tile-2 ran it on closure-1's tile.
+       The recovered levels are finished in a flow variant of their own and signed off under the levels' names against the closed layouts (``[frozen]``); ``make signoff`` now runs closure and recovery in one pass. Trial vt-tile-3: the recovered tile SIGNOFF PASS, also with ``--release``; trial vt-top-5 ran the top's recovery and every recovered step on closure-2's top, which is not closed (``runs/leakage-recovery.rst``).
