@@ -230,7 +230,8 @@ Each is on the pending list (``tb/pending``) with its figure, or in the run reco
   ``make signoff`` run in ``runs/runs.rst``.
 - Hold from the tiles' outputs into the top's registers at FF reads about 9.7 ps worse in flat
   timing than with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the
-  view). The flow gives those registers 15 ps more hold uncertainty to cover it.
+  view). The flow gives the tiles' arcs 6% more early derate to cover it; no run has used that
+  yet.
 - The SRAM and register-file timing and power rest on typical views only, with twice the OCV
   derate.
 - No ATPG patterns; the chains are flushed in simulation only.
