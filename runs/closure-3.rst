@@ -4,9 +4,10 @@ Run closure-3: a clean run of make signoff, stopped unfinished
 
 Run closure-3 is one ``make signoff`` from a clean checkout of commit 7193733 into an empty build
 folder (``build`` a link to an empty cache folder), started at 00:56 UTC on 22 December 2026 on
-15 cores. It was still running when the session had to land its work, in the top's routed ECO and
-finish, so its top has no sign-off, flat timing or other own check yet. What it did reach is
-recorded here. A first start at 00:10 on commit 3a7b589 was stopped in the tile's detailed routing
+15 cores. It was stopped at 05:16, in the hold round of the top's routed ECO, which had run 20
+minutes by then, so that the session's last check of CI could finish before its work had to land.
+Its top therefore has no sign-off, flat timing or other own check. What it did reach is recorded
+here. A first start at 00:10 on commit 3a7b589 was stopped in the tile's detailed routing
 so that the run would carry the ECO's clock round (trial top-eco-6); nothing of it is used.
 
 Steps
@@ -41,9 +42,9 @@ Steps
    * - top detailed routing
      - 03:45 to 04:53
      - 14 threads, 63 min 55 s, 0 violations; the machine also ran CI's check and two trials
-   * - top routed ECO, finish, sign-off, own checks
-     - from 04:54
-     - not finished in this session (see below)
+   * - top routed ECO
+     - 04:54 to 05:16
+     - stopped in its hold round (see below); finish, sign-off and own checks did not run
 
 Findings
 ========
@@ -70,6 +71,8 @@ Findings
   at 364.3 ps against 320 ps, whose driver is a clock cell that the ECO does not swap. Its clock
   round swapped 12 buffers in front of the gates of banks 0, 1, 3, 4, 5 and 7 to RVT.
 
-The run's build folder stays in the cache, and its top is not signed off. The next clean run is
+The hold round had not printed its first line after 20 minutes: with the uncertainty above, far
+more endpoints sat under its 10 ps margin than in closure-2 (346). The run's build folder stays in
+the cache, and its top is not signed off. The next clean run is
 at a later commit (the derate above, the recovery in ``make signoff``), so closure-3's figures
 will not be completed for the record.
