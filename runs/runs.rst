@@ -321,6 +321,15 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - n/a
      - clean
      - SIGNOFF FAIL (slack); RVT 75.0% of 42,359 cells
+   * - closure-3 (clean run, stopped)
+     - both
+     - tile SIGNOFF PASS; top to the routed ECO, stopped in its hold round
+     - tile +54.1 (sign-off); top -25.8 at global routing (flow, with its margins)
+     - n/a
+     - tile +8.4 (sign-off)
+     - 0
+     - 0 router violations
+     - top: 8,182 hold buffers at the tree, 1,223 after global routing
 
 Records
 =======
@@ -335,6 +344,8 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``closure-3.rst``: run closure-3, a clean ``make signoff`` stopped in the top's routed ECO,
+  with the cost of the tile-output hold margin that led to the derate in the flow's constraints.
 - ``closure-2.rst``: run closure-2, the second closure pass: the top from its clock tree on, on
   closure-1's placement, with its sign-off and the project's own checks.
 - ``closure-1.rst``: run closure-1, the first closure pass from one ``make signoff`` in a clean
