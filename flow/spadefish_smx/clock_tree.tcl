@@ -71,7 +71,11 @@ proc delay_pin {iterm count} {
 }
 
 # A clock pin one buffer nearer the root, onto the net in front of its driver; a buffer left
-# with no load goes, and the spine's own nets take no sink
+# with no load goes, and the spine's own nets take no sink. A pin is not lifted onto a net whose
+# driver stands more than 120 um from it: in run closure-3 a lift put the clock pin of
+# u_p_output.g_entry[2].g_slice[6]'s gate on a split buffer 185 um away, and the pin read 364 ps
+# of slew at SS after routing against the limit of 320 ps. The next farthest clock-gate pin in
+# that tree stood 101 um from its driver and met the limit.
 proc lift_pin {iterm} {
   set driver [clock_driver [$iterm getNet]]
   if {$driver eq "NULL" || ![is_buffer [$driver getInst]]
@@ -81,6 +85,14 @@ proc lift_pin {iterm} {
   set input [[[$driver getInst] findITerm A] getNet]
   if {$input eq "NULL"} {
     return 0
+  }
+  set new_driver [clock_driver $input]
+  if {$new_driver ne "NULL"} {
+    lassign [$iterm getAvgXY] - x y
+    lassign [$new_driver getAvgXY] - driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 120000} {
+      return 0
+    }
   }
   set old_net [$iterm getNet]
   $iterm disconnect
