@@ -23,53 +23,71 @@ header() {
   echo "# Excerpt of $1, $2, run $run; written by scripts/report_excerpts.sh"
 }
 
-# Sign-off verdict lines of each level, with the items under each check that did not pass
+# Sign-off verdict lines of each level, with the items under each check that did not pass.
+# $1 the run's name under build/signoff (smx_tile, or smx_tile.recovered for the recovered level)
 signoff_log() {
-  local level=$1 file=$build/signoff/$1.log
+  local run_name=$1 file=$build/signoff/$1.log
   need "$file"
   {
-    header "the sign-off log build/signoff/$level.log" "the verdict lines"
+    header "the sign-off log build/signoff/$run_name.log" "the verdict lines"
     grep -E '^(PASS|FAIL|OPEN|N/A) |^        |^figures: |^SIGNOFF ' "$file"
-  } > "$out/${level}_signoff.txt"
-  grep -q '^SIGNOFF ' "$out/${level}_signoff.txt" || { echo "report_excerpts: no verdict in $file" >&2; exit 1; }
+  } > "$out/${run_name//./_}_signoff.txt"
+  grep -q '^SIGNOFF ' "$out/${run_name//./_}_signoff.txt" || { echo "report_excerpts: no verdict in $file" >&2; exit 1; }
 }
 
-# First lines of a flow report
+# First lines of a flow report; $4 the flow variant (base, or recovered)
 flow_report() {
-  local level=$1 name=$2 lines=$3 file=$build/$1/reports/asap7/$1/base/$2.txt
+  local level=$1 name=$2 lines=$3 variant=${4:-base}
+  local file=$build/$1/reports/asap7/$1/$variant/$2.txt suffix=""
+  [ "$variant" = base ] || suffix="_$variant"
   need "$file"
   {
     header "$file" "the first $lines lines"
     head -n "$lines" "$file"
-  } > "$out/${level}_$name.txt"
+  } > "$out/${level}${suffix}_$name.txt"
 }
 
 signoff_log smx_tile
 signoff_log spadefish_smx
+signoff_log smx_tile.recovered
+signoff_log spadefish_smx.recovered
 flow_report smx_tile clock_6_final 40
 flow_report smx_tile timing_6_final 45
 flow_report spadefish_smx clock_6_final 40
 flow_report spadefish_smx timing_6_final 45
+flow_report smx_tile timing_6_final 45 recovered
+flow_report spadefish_smx clock_6_final 40 recovered
+flow_report spadefish_smx timing_6_final 45 recovered
 
 # The project's own checks, from their logs and the output of make signoff
 need "$log"
-for corner in func_FF func_SS shift_FF shift_SS; do
-  need "$build/signoff/flat_$corner.log"
+for prefix in flat flat_recovered; do
+  for corner in func_FF func_SS shift_FF shift_SS; do
+    need "$build/signoff/${prefix}_$corner.log"
+  done
 done
-need "$build/signoff/leakage_smx_tile.log"
-need "$build/signoff/leakage_spadefish_smx.log"
+for suffix in "" _recovered; do
+  need "$build/signoff/leakage_smx_tile$suffix.log"
+  need "$build/signoff/leakage_spadefish_smx$suffix.log"
+done
 {
-  header "make flat-timing, make scan-shift, make vt-mix and make leakage" "their result lines"
-  echo "# flat timing"
-  grep -h '^flat ' "$build"/signoff/flat_*.log
+  header "make flat-timing, make scan-shift, make vt-mix and make leakage, then their -recovered steps" \
+    "their result lines"
+  echo "# flat timing, closed levels"
+  grep -h '^flat ' "$build"/signoff/flat_{func,shift}_*.log
+  echo "# flat timing, recovered levels"
+  grep -h '^flat ' "$build"/signoff/flat_recovered_*.log
   grep -h '^without the tile run' "$log"
-  echo "# scan shift: each level's chains, then the tile's chain with one flop skipped, which must fail"
+  echo "# scan shift, closed then recovered: each level's chains, then the tile's chain with one flop"
+  echo "# skipped, which must fail"
   grep -E '^[0-9]+ +(clk|reg_clk) +[0-9]+ +(pass|FAIL)|^with a skipped flop' "$log"
-  echo "# Vt mix"
+  echo "# Vt mix, closed then recovered"
   grep -E '^(smx_tile|spadefish_smx): [0-9]+ cells|^(FAIL|NOTE)  (RVT|SLVT)|reported and not judged' "$log"
-  echo "# TT leakage"
-  grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_smx_tile.log"
-  grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_spadefish_smx.log"
+  echo "# TT leakage, closed then recovered"
+  for suffix in "" _recovered; do
+    grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_smx_tile$suffix.log"
+    grep -v -E '^\[|^Warning|^read|^source' "$build/signoff/leakage_spadefish_smx$suffix.log"
+  done
   grep -h '^on a missing database' "$log"
 } > "$out/own_checks.txt"
 for section in '^flat ' 'pass \(' '^smx_tile: [0-9]+ cells' 'TT leakage'; do
