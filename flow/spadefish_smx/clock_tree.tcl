@@ -542,6 +542,103 @@ foreach entry $::hung {
   puts [format "%s at %.1f ps, target %.1f ps" [pin_name $iterm] [arrival $iterm] $target]
 }
 
+# Port registers about the mean
+# The port skew limit holds every register on a port path within 55.5 ps of the mean of all the
+# clock's registers (flow/common/clock_report.tcl reads it the same way). The balance above aims
+# at the median and the bank on p_ready READY_BANK_LATE ps after it. In run closure-4 the mean
+# at the tree lay 15 ps under the median (540.4 against 555.7 ps), so the bank's gates, aimed 40
+# ps after the median, stood about 55 ps after the mean by construction, and the delay rounds had
+# not settled (u_gate_meta behind 7 delay buffers): port skew read 59.8 ps at the tree and 67.2
+# ps routed at SS, at u_p_output.p_row[0]_reg, and p_ready's hold into that gate's enable was
+# 1.6 ps short at FF. Here a group whose latest port register lies more than PORT_SKEW_AIM ps
+# after the mean loses one delay buffer a round, and a group whose earliest lies as far before it
+# gains one where its latest stays inside the aim. Port registers are found as in the clock
+# report, on enabled arcs, but without the scan ports, which flow.sdc leaves free so that they
+# reach every flop.
+set port_inputs [lmap port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk reg_clk} || [string match scan_* $name]} continue
+  set port
+}]
+set port_outputs [lmap port [all_outputs] {
+  if {[string match scan_* [get_full_name $port]]} continue
+  set port
+}]
+set ::port_insts {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] \
+               [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled]] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    dict set ::port_insts [[$iterm getInst] getName] 1
+  }
+}
+proc port_times {group} {
+  set times {}
+  foreach register [lindex $group 1] {
+    if {[dict exists $::port_insts [[$register getInst] getName]]} {
+      lappend times [arrival $register]
+    }
+  }
+  return $times
+}
+proc port_skew {groups} {
+  set all [concat {*}[lmap group $groups {lmap register [lindex $group 1] {arrival $register}}]]
+  set register_mean [mean $all]
+  set skew 0.0
+  set worst "-"
+  foreach group $groups {
+    foreach time [port_times $group] {
+      if {abs($time - $register_mean) > $skew} {
+        set skew [expr {abs($time - $register_mean)}]
+        set worst [pin_name [lindex $group 0]]
+      }
+    }
+  }
+  return [list $register_mean $skew $worst]
+}
+set port_groups [lmap group $groups {
+  if {![llength [port_times $group]]} continue
+  set group
+}]
+set port_aim $::env(PORT_SKEW_AIM)
+lassign [port_skew $groups] register_mean skew worst
+puts [format "Port registers %d in %d groups; mean %.1f ps, port skew %.1f ps at %s" \
+  [dict size $::port_insts] [llength $port_groups] $register_mean $skew $worst]
+foreach round {0 1 2 3} {
+  set removed 0
+  set padded 0
+  set stuck 0
+  foreach group $port_groups {
+    set times [port_times $group]
+    set late [expr {[tcl::mathfunc::max {*}$times] - $register_mean}]
+    set early [expr {$register_mean - [tcl::mathfunc::min {*}$times]}]
+    set iterm [lindex $group 0]
+    set driver [clock_driver [$iterm getNet]]
+    if {$late > $port_aim} {
+      if {$driver ne "NULL" && [string match clkbuf_delay_* [[$driver getInst] getName]]
+          && [lift_pin $iterm]} {
+        incr removed
+      } else {
+        incr stuck
+      }
+    } elseif {$early > $port_aim && $late + $step < $port_aim} {
+      delay_pin $iterm 1
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+  lassign [port_skew $groups] register_mean skew worst
+  puts [format "Port round %d: %d delay buffers removed, %d groups padded, %d late groups with no\
+    delay buffer; mean %.1f ps, port skew %.1f ps at %s" $round $removed $padded $stuck \
+    $register_mean $skew $worst]
+  if {!$removed && !$padded} {
+    break
+  }
+}
+
 # Gates on the p_ready path
 # The balance above aims each gate's registers at READY_BANK_LATE ps after the target, so that the
 # gate is clocked as much later. Their outputs are the P pins, which had 28.5 ps left at worst in

@@ -137,6 +137,10 @@ export READY_BANK_LATE = 40
 export READY_REGISTER_LATE = 40
 # A gate on p_ready further than this from its enable's driver (um) gets a repeater halfway
 export READY_ENABLE_REACH = 60
+# Registers on port paths aim within this many ps of the mean of all registers at the tree
+# (placement estimate, SS), against the port skew limit of 55.5 ps: in run closure-4 port skew
+# read 59.8 ps at the tree and 67.2 ps routed at SS, 7.4 ps more, and in closure-2 39.1 and 37.7 ps
+export PORT_SKEW_AIM = 42
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
