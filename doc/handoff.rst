@@ -14,9 +14,9 @@ Status
 
 No release has been made: there is no ``v1.0`` tag, and ``signoff run --release`` has not passed
 at the top. The closed tile is signed off (SIGNOFF PASS, run closure-1, and again in the run of
-``make signoff`` that ``runs/runs.rst`` lists last), and so is the recovered tile (trial
-vt-tile-3: SIGNOFF PASS and ``--release`` PASS, on a build whose tile is the same, byte for byte,
-as that of every clean run since closure-1). The top is not signed off; what stands open is in
+``make signoff`` that ``runs/runs.rst`` lists last, closure-4), and so is the recovered tile
+(closure-4, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the same, byte
+for byte, as that of every clean run since closure-1). The top is not signed off; what stands open is in
 "Open items" below. The recovered top's figures below come from trial vt-top-5, whose closed top
 (closure-2's, with the ECO of trial top-eco-6) is itself not closed.
 
@@ -230,8 +230,13 @@ Each is on the pending list (``tb/pending``) with its figure, or in the run reco
   ``make signoff`` run in ``runs/runs.rst``.
 - Hold from the tiles' outputs into the top's registers at FF reads about 9.7 ps worse in flat
   timing than with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the
-  view). The flow gives the tiles' arcs 6% more early derate to cover it; no run has used that
-  yet.
+  view). The flow gives the tiles' arcs 6% more early derate to cover it; in run closure-4, the
+  first clean run with it, flat hold at FF reads -0.1 ps in func and -2.1 ps in shift (-2.3 ps
+  at SS), endpoints not read.
+- Run closure-4's top fails its sign-off on port skew (67.2 ps at SS against 55.5 ps, the bank
+  on ``p_ready``), on hold into the meta gate's enable from ``p_ready`` (-1.6 ps at FF) and on
+  one slew of 328.8 ps at SS (``_35656_/D``); an integrator's ``p_ready`` budget counted from the
+  mean arrival is therefore not yet met at the late gate.
 - The SRAM and register-file timing and power rest on typical views only, with twice the OCV
   derate.
 - No ATPG patterns; the chains are flushed in simulation only.

@@ -330,6 +330,25 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0
      - 0 router violations
      - top: 8,182 hold buffers at the tree, 1,223 after global routing
+   * - closure-4 (clean run)
+     - both
+     - tile SIGNOFF PASS, closed and recovered; top to GDS, SIGNOFF FAIL (slack, clocks,
+       electrical); the later steps not read (machine replaced)
+     - tile +54.1 (sign-off); top +25.0 after the ECO (flow), met in sign-off
+     - 0
+     - tile +8.4 (sign-off); top -1.6 (sign-off, FF, ``p_ready`` into the meta gate)
+     - 0
+     - 0 router violations
+     - top: port skew 67.2 ps at SS against 55.5; flat hold -0.1 (func, FF), -2.3 (shift, SS)
+   * - closure-5 (trial)
+     - spadefish_smx
+     - clock tree, on a placement of the same inputs as closure-4
+     - see ``closure-5.rst``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the tree's port round (commit c4c814e)
 
 Records
 =======
@@ -344,6 +363,11 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``closure-5.rst``: trial closure-5, the top's tree with the round on the port registers, on a
+  placement rebuilt from the same inputs as closure-4's.
+- ``closure-4.rst``: run closure-4, a clean ``make signoff`` of dc0b2bc that signed off the tile,
+  closed and recovered, and failed the closed top's sign-off on port skew, one hold path on
+  ``p_ready`` and one slew; its build folder was lost with the machine before its last steps.
 - ``closure-3.rst``: run closure-3, a clean ``make signoff`` stopped in the top's routed ECO,
   with the cost of the tile-output hold margin that led to the derate in the flow's constraints.
 - ``closure-2.rst``: run closure-2, the second closure pass: the top from its clock tree on, on

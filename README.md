@@ -12,28 +12,29 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-2 (`runs/closure-2.rst`) unless the row says otherwise. closure-2
-rebuilt the top from its clock tree to GDS at commit `9f164e2`, on the placed database of run
-closure-1, ran its routed ECO again at commit `3e710eb` and signed the top off with `make
-signoff-top`; the tile's layout, views and sign-off are those of run closure-1 (`runs/closure-1.rst`:
-one `make signoff` from a clean checkout of `c22a9bc`), whose inputs have not changed since. The
-tile is signed off (SIGNOFF PASS), closed and recovered (trial vt-tile-3). The top is not: closure-2
-ends SIGNOFF OPEN, 28 checks passed, with one hold path 0.6 ps short at FF. Run closure-3, a clean
-`make signoff` of commit `7193733`, passed the tile again and routed the top clean, and did not
-reach the top's sign-off in its session (`runs/closure-3.rst`). The Vt mix and leakage rows come
-from the recovery trials (`runs/leakage-recovery.rst`).
+Figures come from run closure-4 (`runs/closure-4.rst`), one `make signoff` from a clean checkout
+of commit `dc0b2bc` into an empty build folder, where the row names it; other rows come from run
+closure-2 (`runs/closure-2.rst`: the top rebuilt from its clock tree at commit `9f164e2` on run
+closure-1's placement, its ECO run again at `3e710eb`), as the row says. closure-4 signed off the
+tile, closed and recovered (SIGNOFF PASS), and failed the closed top's sign-off on three classes:
+port skew (67.2 ps at SS against 55.5 ps), one hold path on `p_ready` (-1.6 ps at FF) and one
+slew (328.8 ps at SS against 320 ps). The machine that ran closure-4 was replaced before its last
+steps (the recovered top's sign-off, scan shift, Vt mix, leakage and hand-off views) had been read,
+and its build folder went with it, so the pictures and report excerpts in the repository are still
+closure-2's. The Vt mix and leakage rows come from the recovery trials
+(`runs/leakage-recovery.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS | closure-1 |
-| clock, top | as above, both modes | setup +8.3 ps (SS); hold -0.6 ps (FF, 1 endpoint, `u_tile6/sum_out[11]` into `u_row_stats.capture_sums[185]_reg`), met at SS and TT; recovery met | closure-2 |
-| flat timing, both levels | as above | func: setup -0.5 ps (SS, `p_ready` into a bank gate), hold +5.0 ps (SS), -10.0 ps (FF, tile outputs into the top's registers); shift: setup +936.3 ps, hold +8.1 ps (FF) | closure-2, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 37.7 ps (SS), 25.9 ps (FF), 27.9 ps (TT); slew 52.5 ps (TT, no pin over 60); SS spread 94.8 ps; 7,760 hold buffers | closure-2, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | met at every corner in both modes | closure-2 |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered: setup +10.15 ps, hold +8.6 ps, SIGNOFF PASS | closure-4 |
+| clock, top | as above, both modes | setup met at SS (+25.0 ps after the ECO in the flow's view); hold -1.6 ps (FF) and -1.1 ps (TT), 1 endpoint, `p_ready` into `u_p_output.u_gate_meta.u_icg/ENA`; SIGNOFF FAIL | closure-4 |
+| flat timing, both levels | as above | func: setup +23.4 ps, hold +12.8 ps (SS), setup +141.2 ps, hold -0.1 ps (FF); shift: hold -2.1 ps (FF), -2.3 ps (SS) | closure-4, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 67.2 ps (SS), 51.8 ps (TT), 41.7 ps (FF), at `u_p_output.p_row[0]_reg`; clock slew passes in sign-off | closure-4, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | one slew miss, 328.8 ps at SS on `_35656_/D` in both modes | closure-4 |
 | throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-2 bench |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files | closure-2 |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-4 | closure-2, closure-4 |
 | Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 1.1%. Recovered in trials: tile SLVT 0.1%, RVT 72.6% of 19,679 cells (SIGNOFF PASS); top SLVT 0.8%, RVT 75.0% of 42,359 (on closure-2's top, which is not closed) | closure-2, `make vt-mix`; trials vt-tile-3, vt-top-5 |
 | TT leakage | before and after recovery, per level and for the block | tile 0.0303 to 0.0143 mW; top's own cells 0.0753 to 0.0400 mW, with its SRAM and register-file models 2.3955 to 2.3602 mW; block (eight tiles, the top's own cells, the macros) 2.638 to 2.475 mW, Liberty state average | `make leakage`, `make leakage-recovered` in trials vt-tile-3, vt-top-5 |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
@@ -50,18 +51,20 @@ levels at full size, frozen; the testbenches, mutants and coverage; the tile fro
 GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS with its own clock tree (a
 spine down the central channel, the registers balanced to the median arrival, the output bank's
 gates clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps
-under the bumps, and a routed ECO by Vt swaps; in the top's sign-off: setup including `p_ready`,
-port skew, clock slew, every slew limit and the static IR drop; the leakage recovery as a stage of
+under the bumps, and a routed ECO by Vt swaps; in the top's sign-off: setup including `p_ready`
+(closure-2 and closure-4), clock slew and the static IR drop, and in closure-2 also port skew
+and every slew limit, which closure-4 failed; the leakage recovery as a stage of
 its own with the recovered levels' sign-off against the closed layouts, which signed off the
-recovered tile (trial vt-tile-3, also with `--release`); the hand-off views and notes
+recovered tile (closure-4, and trial vt-tile-3 also with `--release`); the hand-off views and notes
 (`doc/handoff.rst`).
 
-Open, each in `tb/pending` with its figure: the top's sign-off in a clean run (closure-2's one
-hold path at FF, -0.6 ps, and flat timing's hold at FF, -10.0 ps on paths from the tiles' outputs;
-flat setup at SS reads +5.4 ps after the ECO's clock round of trial top-eco-6); the flow's new hold margin on the tiles' arcs,
-which no run has used yet; the Vt mix and leakage of a recovered design whose top is closed (the
-recovery runs through sign-off in trials vt-tile-3 and vt-top-5); and the release. The design is
-therefore not signed off.
+Open, each in `tb/pending` with its figure: the top's sign-off in a clean run (closure-4: port
+skew 67.2 ps at SS, rows `port_skew`; hold -1.6 ps at FF on `p_ready`, `ready_meta_hold`; one slew
+of 328.8 ps, `slew_sized_driver`); flat hold at FF, -0.1 ps in func and -2.1 / -2.3 ps at FF / SS in
+shift (`flat_timing`); the recovered top's sign-off, Vt mix and leakage from a run whose top is
+closed (`vt_mix`, `tt_leakage`); and the release. The tree now ends with a round on the port
+registers, aimed at the cause of the first two (trial closure-5, `runs/closure-5.rst`); no routed
+run has used it yet. The design is therefore not signed off.
 
 ## RTL freeze
 
