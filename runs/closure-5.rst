@@ -8,7 +8,59 @@ clock tree at commit c4c814e, which changes only the tree's balance (``clock_tre
 setting ``PORT_SKEW_AIM``. Its inputs up to placement are those of run closure-4, so its tree can
 be set against closure-4's. It is a trial: it is not a ``make signoff`` and signs nothing off.
 
+Steps
+=====
+
+Started at 14:16 UTC on 22 December 2026 on the machine that replaced closure-4's, in a build
+folder of its own, beside nothing but a CI check of the repository: tile and top to placement
+14:16 to 14:47, the top's tree 14:47 to 14:55, global routing and its repair 14:55 to 15:12.
+Detailed routing was started at 15:30 and is not part of this record.
+
 Results
 =======
 
-Not yet read: the trial was still running when this record was written.
+From the tree's log and the flow's clock report at the tree (placement estimate), excerpts in
+``runs/reports/closure-5_clock_4_cts.txt`` and ``runs/reports/closure-5_tree_grt.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closure-4 (dc0b2bc)
+     - closure-5 (c4c814e)
+   * - port skew at the tree, SS
+     - 59.8 ps (``g_bank[6]``)
+     - 41.4 ps (``u_p_output.p_row[0]_reg``); FF 27.4 ps, TT 31.5 ps
+   * - the tree's own port figure (late rise, SS) before and after the port round
+     - n/a
+     - 64.3 ps before, 40.8 ps after: delay buffers removed: 4 in round 0, 1 in round 1; none
+       padded; no late group without a delay buffer; the worst moved from ``g_bank[6]``'s gate
+       to ``u_gate_meta``'s
+   * - register mean at the tree, SS (clock report)
+     - 540.4 ps
+     - 539.4 ps; spread 112.4 ps (508.1 to 620.4 ps)
+   * - the p_ready gates' registers (late rise, SS)
+     - bank aimed at 595.7 ps
+     - 590.5 to 610.3 ps for the eight bank gates, 618.0 ps for ``u_gate_meta``, against the
+       tree's mean of 577.5 ps on the same measure
+   * - hold buffers at the tree
+     - not read
+     - 4,526 inserted by the tree's repair; 6,956 in the clock report's count
+   * - global routing
+     - no overflow
+     - no overflow (14.18% usage)
+   * - setup after the repair at global routing (flow's view, with its 25 ps more uncertainty on
+       the cells that ``p_ready`` reaches)
+     - not read
+     - -7.8 ps on ``u_p_output.g_bank[0].u_gate.u_icg/ENA``, 4 endpoints (45 before repair);
+       closure-3 read -25.8 ps on the same pin
+   * - hold after the repair at global routing
+     - not read
+     - met with the 10 ps margin after 437 buffers (402 endpoints); closure-3 needed 1,223
+
+The round does what it was written for at the tree: port skew at SS falls from 59.8 ps to 41.4 ps
+against 55.5 ps, with the bank's registers still 13 to 40 ps after the mean; at global routing ``p_ready``'s
+worst gate enable reads 7.8 ps short in the flow's view, which carries 25 ps more setup
+uncertainty there (the slack without it was not measured). Whether it holds after routing
+(closure-4 read 7.4 ps more routed than at the tree) and whether it closes the hold into
+``u_gate_meta``'s enable (row ``ready_meta_hold``) is for a routed run; neither is shown here.
