@@ -63,8 +63,8 @@ skew 67.2 ps at SS, rows `port_skew`; hold -1.6 ps at FF on `p_ready`, `ready_me
 of 328.8 ps, `slew_sized_driver`); flat hold at FF, -0.1 ps in func and -2.1 / -2.3 ps at FF / SS in
 shift (`flat_timing`); the recovered top's sign-off, Vt mix and leakage from a run whose top is
 closed (`vt_mix`, `tt_leakage`); and the release. The tree now ends with a round on the port
-registers, aimed at the cause of the first two (trial closure-5, `runs/closure-5.rst`); no routed
-run has used it yet. The design is therefore not signed off.
+registers, aimed at the cause of the first two: trial closure-5 read port skew 41.4 ps at SS at
+the tree, against closure-4's 59.8 ps there (`runs/closure-5.rst`); no routed run has used it yet. The design is therefore not signed off.
 
 ## RTL freeze
 
