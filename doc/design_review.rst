@@ -253,7 +253,7 @@ the run that shows the result.
        the figures per corner.
      - Open after closure-1: SS spread 147.3 ps, port skew 96.4 / 57.7 / 71.5 ps at SS / FF / TT, clock slew 66.1 ps at TT (13 pins), 8,979 hold buffers, since the output bank's registers sit behind gates clocked at the target (C2). Tree trial top-cts-9 met the spread and port skew at the tree (77.5 ps, 37.1 / 25.8 / 27.6 ps) but was not routed.
        Closed in closure-2 (sign-off ``clocks`` passes): the registers aim at the median arrival, the bank's gates drive their leaves directly, and clock nets over 55 ps of slew at the tree are split. Routed, the flow's report reads SS spread 94.8 ps, port skew 37.7 / 25.9 / 27.9 ps at SS / FF / TT, clock slew 52.5 ps at TT (no pin over 60), 7,760 hold buffers; the tiles' pins sit 164.7 to 188.5 ps and the SRAM pins 70 to 93 ps ahead of the register mean at SS. closure-2 started from closure-1's placement, so a clean run has still to show it.
-       Open again in closure-4, a clean ``make signoff`` of dc0b2bc: port skew 67.2 / 51.8 / 41.7 ps at SS / TT / FF routed (59.8 ps at SS at the tree), at ``u_p_output.p_row[0]_reg``, since the bank on ``p_ready`` aims 40 ps after the median while the limit counts from the mean, which lay 15 ps under the median, and the delay rounds had not settled (``runs/closure-4.rst``). The tree now ends with a round that holds the port registers within 42 ps of the mean at the tree: trial closure-5 read 41.4 / 27.4 / 31.5 ps at SS / FF / TT there (``runs/closure-5.rst``); no routed run has used it yet.
+       Open again in closure-4, a clean ``make signoff`` of dc0b2bc: port skew 67.2 / 51.8 / 41.7 ps at SS / TT / FF routed (59.8 ps at SS at the tree), at ``u_p_output.p_row[0]_reg``, since the bank on ``p_ready`` aims 40 ps after the median while the limit counts from the mean, which lay 15 ps under the median, and the delay rounds had not settled (``runs/closure-4.rst``). The tree now ends with a round that holds the port registers within 42 ps of the mean at the tree: trial closure-5 read 41.4 / 27.4 / 31.5 ps at SS / FF / TT there and 45.1 / 34.5 / 38.1 ps routed, and a sign-off of its clocks group passed on that layout (``runs/closure-5.rst``); no clean ``make signoff`` has used it yet.
    * - C2
      - ``p_ready`` misses setup into the output bank's clock gates.
      - -51.3 ps at SS in the top's run (8 endpoints), -83.0 ps in flat timing: the gates were

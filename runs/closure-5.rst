@@ -14,7 +14,9 @@ Steps
 Started at 14:16 UTC on 22 December 2026 on the machine that replaced closure-4's, in a build
 folder of its own, beside nothing but a CI check of the repository: tile and top to placement
 14:16 to 14:47, the top's tree 14:47 to 14:55, global routing and its repair 14:55 to 15:12.
-Detailed routing was started at 15:30 and is not part of this record.
+Detailed routing on 14 threads, the fill and the routed ECO ran 15:30 to 16:04 (detailed routing
+32 minutes, 0 violations, no antenna violation), the finish 16:04 to 16:21, and ``signoff run signoff/spadefish_smx.toml --only
+slack,clocks,electrical --out build/signoff/trial`` 16:23 to 16:37.
 
 Results
 =======
@@ -64,3 +66,35 @@ worst gate enable reads 7.8 ps short in the flow's view, which carries 25 ps mor
 uncertainty there (the slack without it was not measured). Whether it holds after routing
 (closure-4 read 7.4 ps more routed than at the tree) and whether it closes the hold into
 ``u_gate_meta``'s enable (row ``ready_meta_hold``) is for a routed run; neither is shown here.
+
+Routed
+======
+
+The routed ECO (``runs/reports/closure-5_eco.txt``), in the flow's view with its own extraction:
+before its swaps setup +18.2 ps and hold +6.3 ps at SS, hold -18.0 ps at FF; after 7 slew swaps
+and 506 hold swaps, setup +5.9 ps and hold +18.0 ps at SS and hold -7.1 ps at FF, 236 endpoints
+still under its 10 ps margin (closure-4: setup +25.0 ps, hold -6.0 ps at FF after its swaps).
+The slew on ``_35656_/D`` came back as in closure-4, 328.7 ps at SS against 320 ps, behind the
+same BUFx2 already SLVT (row ``slew_sized_driver``): the miss repeats on a placement of the same
+inputs and needs a larger driver.
+
+The flow's routed reports (``runs/reports/closure-5_clock_6_final.txt``,
+``runs/reports/closure-5_timing_6_final.txt``): port skew 45.1 / 34.5 / 38.1 ps at SS / FF / TT
+(closure-4: 67.2 / 41.7 / 51.8 ps), SS spread 101.4 ps, 7,393 hold buffers counted; setup -0.9 ps
+at SS on ``g_bank[0]``'s enable and hold -5.0 ps at FF into the FIFO entries
+(``u_p_output.g_entry[3].g_slice[6]``), in that report's own extraction.
+
+Sign-off of three groups on the trial's layout (``runs/reports/closure-5_signoff_trial.txt``; a
+partial run, which signs nothing off): ``clocks`` passes, 16 of 16 items, where closure-4 failed
+port skew; ``slack`` reads setup +5.9 ps at SS, and the hold into ``u_gate_meta``'s enable no
+longer misses, but one hold path fails at FF in both modes, -3.7 ps from ``score_data[1015]``
+into ``u_score_input.g_slice[7].slice_q[119]_reg/D``; ``electrical`` fails on ``_35656_/D``,
+328.7 ps at SS.
+
+The new hold miss, as read in the sign-off's path report: the input's minimum delay of 0 counts
+from its reference pin ``u_row_stats.capture_sums[119]_reg/CLK``, which the tree clocks at 299.2
+ps at FF, while the score register's clock pin reads 361.0 ps, 62 ps later; the data path is a
+hold buffer and the input buffer, 68.2 ps. The reference register sits under the row statistics'
+capture gate, early in the tree, so a score input register clocked later than it by more than its
+input path fails hold. It is row ``input_hold_reference``; its fix (a reference pin at the mean
+arrival, or the balance holding that register with the others) is not written yet.

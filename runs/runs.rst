@@ -342,13 +342,14 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - top: port skew 67.2 ps at SS against 55.5; flat hold -0.1 (func, FF), -2.3 (shift, SS)
    * - closure-5 (trial)
      - spadefish_smx
-     - clock tree, on a placement of the same inputs as closure-4
-     - see ``closure-5.rst``
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - the tree's port round (commit c4c814e)
+     - GDS on a placement of the same inputs as closure-4, tree at c4c814e; sign-off of slack,
+       clocks and electrical only: clocks PASS, slack and electrical FAIL
+     - +5.9 (sign-off)
+     - 0
+     - -3.7 (sign-off, FF, ``score_data[1015]``)
+     - 0
+     - 0 router violations
+     - port skew 45.1 ps at SS routed (flow's report)
 
 Records
 =======
@@ -364,7 +365,7 @@ Records
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
 - ``closure-5.rst``: trial closure-5, the top's tree with the round on the port registers, on a
-  placement rebuilt from the same inputs as closure-4's.
+  placement rebuilt from the same inputs as closure-4's, routed, with a partial sign-off.
 - ``closure-4.rst``: run closure-4, a clean ``make signoff`` of dc0b2bc that signed off the tile,
   closed and recovered, and failed the closed top's sign-off on port skew, one hold path on
   ``p_ready`` and one slew; its build folder was lost with the machine before its last steps.

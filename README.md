@@ -63,8 +63,12 @@ skew 67.2 ps at SS, rows `port_skew`; hold -1.6 ps at FF on `p_ready`, `ready_me
 of 328.8 ps, `slew_sized_driver`); flat hold at FF, -0.1 ps in func and -2.1 / -2.3 ps at FF / SS in
 shift (`flat_timing`); the recovered top's sign-off, Vt mix and leakage from a run whose top is
 closed (`vt_mix`, `tt_leakage`); and the release. The tree now ends with a round on the port
-registers, aimed at the cause of the first two: trial closure-5 read port skew 41.4 ps at SS at
-the tree, against closure-4's 59.8 ps there (`runs/closure-5.rst`); no routed run has used it yet. The design is therefore not signed off.
+registers, aimed at the cause of the first two: trial closure-5, which routed the top with it on
+a placement of the same inputs, read port skew 45.1 ps at SS routed (closure-4: 67.2 ps), and a
+sign-off of its slack, clocks and electrical groups passed `clocks` and no longer read the hold
+into the `p_ready` gate, but failed one new hold path at FF, -3.7 ps from `score_data[1015]`
+(`input_hold_reference`), and the same slew (`runs/closure-5.rst`). No clean `make signoff` has
+used the round yet. The design is therefore not signed off.
 
 ## RTL freeze
 
