@@ -36,3 +36,27 @@ set_clock_uncertainty -setup 60 $ready_clock_pins
 # instead, which took their scan-in paths along: 1,861 hold endpoints in the repair after global
 # routing, which ran 65 minutes.
 set_timing_derate -early 0.89 -cell_delay [get_cells u_tile*]
+# Sign-off counts each input's minimum delay from the register nearest the mean arrival of the
+# layout it reads, and the routed tree moves that register and the input registers apart from
+# where the flow's repair left them. Hold from the inputs therefore fell from the repair's 10 ps
+# margin at global routing to misses at FF in sign-off: -1.6 ps from p_ready in run closure-4 and
+# -3.7 ps from score_data[1015] into u_score_input.g_slice[7].slice_q[119]_reg/D in trial
+# closure-5, 13.7 ps below the figure that the repair had left. Once the tree stands, the registers
+# that the inputs reach take 20 ps more hold uncertainty in the flow. p_ready is left out: its
+# paths into the output bank's gates bind setup at SS.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set input_hold_pins {}
+  set held_inputs [get_ports {score_valid score_row[*] score_half score_first score_last
+    score_data[*] stat_ready reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
+  foreach pin [get_fanout -from $held_inputs -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+    if {[llength $clock_pin]} {
+      lappend input_hold_pins $clock_pin
+    }
+  }
+  set_clock_uncertainty -hold 28 $input_hold_pins
+}
