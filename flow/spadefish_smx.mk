@@ -80,12 +80,39 @@ TOP_ECO_SETUP_GUARD = 50
 TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_GUARD = 15
 
+# What the swaps leave goes to edits that place cells and route nets (eco_edits.tcl chooses them,
+# eco_route.tcl makes them on a fresh read): a driver still over the slew limit takes a larger size
+# that brings its net under TOP_ECO_RESIZE_SLEW_AIM percent of the limit, and an endpoint still
+# under TOP_ECO_BUFFER_HOLD_MARGIN ps of hold in the flow's view takes a delay cell, at most
+# TOP_ECO_BUFFER_LIMIT of them. The flow's view carries 15 ps more hold uncertainty into the tiles
+# and 20 ps more from the inputs than sign-off does. If that routing leaves a violation, an
+# unrouted net or an error, the stage keeps the swaps alone and says so.
+TOP_ECO_RESIZE_SLEW_AIM = 90
+TOP_ECO_BUFFER_HOLD_MARGIN = 5
+TOP_ECO_BUFFER_LIMIT = 150
+# The delay cells that the tree's repair frees, smallest first
+TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+TOP_ECO_ROUTE_END_ITERATION = 20
+# The top's first ECO routing that took up every net (top-eco-1) had 438,354 violations after 30
+# minutes, so the routing of the edits gets 45 minutes before the stage falls back to the swaps
+TOP_ECO_ROUTE_SECONDS = 2700
+
 define top_eco
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD)
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
+	  ECO_RESIZE_SLEW_AIM=$(TOP_ECO_RESIZE_SLEW_AIM) ECO_BUFFER_HOLD_MARGIN=$(TOP_ECO_BUFFER_HOLD_MARGIN) \
+	  ECO_BUFFER_LIMIT=$(TOP_ECO_BUFFER_LIMIT) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)'
+	rm -f $(TOP_RESULTS)/5_4_eco_routed.odb
+	if timeout -k 60 $(TOP_ECO_ROUTE_SECONDS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=eco_route ECO_OUT=5_4_eco ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
+	    ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
+	  cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	else \
+	  echo "ECO route failed or timed out: the top keeps the ECO's swaps alone (eco_route.log)"; \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	fi
 	$(TOP_FLOW) do-5_route.sdc
 	$(call top_gate,5_route,sdc setup chains placement,1)
 endef

@@ -1,0 +1,134 @@
+# Routed ECO, second session: the edits that eco_edits.tcl chose, placed and routed
+#
+# Reads ECO_OUT.odb (the routed top with the ECO's Vt swaps) and ECO_OUT_edits.tcl, and writes
+# ECO_OUT_routed.odb. No extraction runs in this session, so the router's wires stay as it left
+# them. The recipe follows 'signoff help closing' (ECOs): fillers out, incremental global routing
+# opened, the edits made, only the new and resized cells legalised while every other cell is
+# locked, the wires of each net whose pins changed or moved destroyed, incremental global routing
+# closed, detailed routing, fill and supplies again. The session fails, and the stage keeps the
+# swaps alone (flow/spadefish_smx.mk), if any net is left unrouted or the router leaves a
+# violation.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_OUT).odb 5_1_grt.sdc
+source $::env(RESULTS_DIR)/$::env(ECO_OUT)_edits.tcl
+set block [ord::get_db_block]
+set output $::env(RESULTS_DIR)/$::env(ECO_OUT)_routed.odb
+
+if {[llength $eco_resizes] == 0 && [llength $eco_buffers] == 0} {
+  puts "ECO route: no edits"
+  orfs_write_db $output
+  exit
+}
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+set hold_cells $::env(ECO_HOLD_CELLS)
+unset_dont_use [get_lib_cells $hold_cells]
+foreach {name master} $eco_resizes {
+  puts "ECO route: $name to $master"
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+set unit [$block getDbUnitsPerMicron]
+foreach {pin_name master buffer_name} $eco_buffers {
+  set pin [get_pins $pin_name]
+  set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$load eq "NULL" || $load eq ""} {
+    error "ECO route: no instance for $pin_name"
+  }
+  lassign [$load getLocation] x y
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $pin \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+}
+
+# Only new and resized cells move: every other placed cell is locked while they are legalised
+set changed 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO route: cells new or resized: $changed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set nets [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO route: [dict size $nets] nets to route again, $destroyed wires removed, $moved old cells resized or moved"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
+foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[env_var_exists_and_non_empty $variable]} {
+    lappend route_args $flag $::env($variable)
+  }
+}
+file delete -force $drc_report
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "ECO route: the design has unrouted nets"
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+}
+puts "ECO route: $violations routing violations left"
+if {$violations > 0} {
+  error "ECO route: $violations routing violations left"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $output
+puts "ECO route wrote [file tail $output]"
