@@ -88,11 +88,16 @@ TOP_ECO_HOLD_GUARD = 15
 # and 20 ps more from the inputs than sign-off does. If that routing leaves a violation, an
 # unrouted net or an error, the stage keeps the swaps alone and says so.
 TOP_ECO_RESIZE_SLEW_AIM = 90
-TOP_ECO_BUFFER_HOLD_MARGIN = 5
+# Run closure-6 gave 74 endpoints under 5 ps a delay cell each; their routing stopped in its second
+# pass on a pin without access point, while sign-off read no hold miss on the swaps alone (the
+# flow's view then read -1.6 ps at FF). Only endpoints that miss in the flow's view get one now.
+TOP_ECO_BUFFER_HOLD_MARGIN = 0
 TOP_ECO_BUFFER_LIMIT = 150
 # The delay cells that the tree's repair frees, smallest first
 TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 TOP_ECO_ROUTE_END_ITERATION = 20
+# Routing starts again at most this many times after stopping on a pin without access point
+TOP_ECO_ROUTE_RETRIES = 3
 # The top's first ECO routing that took up every net (top-eco-1) had 438,354 violations after 30
 # minutes, so the routing of the edits gets 45 minutes before the stage falls back to the swaps
 TOP_ECO_ROUTE_SECONDS = 2700
@@ -107,7 +112,7 @@ define top_eco
 	rm -f $(TOP_RESULTS)/5_4_eco_routed.odb
 	if timeout -k 60 $(TOP_ECO_ROUTE_SECONDS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=eco_route ECO_OUT=5_4_eco ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
-	    ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
+	    ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
 	  cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	else \
 	  echo "ECO route failed or timed out: the top keeps the ECO's swaps alone (eco_route.log)"; \

@@ -51,6 +51,16 @@ signoff_log smx_tile
 signoff_log spadefish_smx
 signoff_log smx_tile.recovered
 signoff_log spadefish_smx.recovered
+# The top's routed ECO: its summary lines, the edits it chose and what routing them gave
+eco_logs=$build/spadefish_smx/logs/asap7/spadefish_smx/base
+need "$eco_logs/eco.log"
+need "$eco_logs/eco_route.log"
+{
+  header "$eco_logs/eco.log and eco_route.log" "the ECO's summary and edit lines and the router's violation counts"
+  grep -E '^ECO|^\S+ +[0-9.]+ +[0-9.]+ +-[0-9.]+ \(VIOLATED\)' "$eco_logs/eco.log"
+  grep -E '^ECO route|Number of violations|^\[INFO ANT-000[12]\]' "$eco_logs/eco_route.log"
+} > "$out/spadefish_smx_eco.txt"
+grep -q '^ECO edits' "$out/spadefish_smx_eco.txt" || { echo "report_excerpts: no edit summary in $eco_logs/eco.log" >&2; exit 1; }
 flow_report smx_tile clock_6_final 40
 flow_report smx_tile timing_6_final 45
 flow_report spadefish_smx clock_6_final 40

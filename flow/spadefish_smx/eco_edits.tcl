@@ -50,7 +50,8 @@ proc larger_sizes {cell} {
       lappend found [list $other $name]
     }
   }
-  return [lmap entry [lsort -real -index 0 [lsort -index 1 $found]] {lindex $entry 1}]
+  # Each corner's Liberty has the cell, so the names are made unique
+  return [lmap entry [lsort -real -index 0 [lsort -unique -index 1 $found]] {lindex $entry 1}]
 }
 
 # Worst slew over the pins of a net, as a share of each pin's limit

@@ -104,8 +104,37 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
     lappend route_args $flag $::env($variable)
   }
 }
-file delete -force $drc_report
-detailed_route {*}$route_args
+# The router can stop on a pin that has no access point, on a net that no edit touched ('signoff
+# help closing': DRT-1231): that net loses its wires too, and routing starts again, at most
+# ECO_ROUTE_RETRIES times.
+set retries 0
+while {1} {
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name] || $retries >= $::env(ECO_ROUTE_RETRIES)} {
+    error "ECO route: detailed routing stopped: $message"
+  }
+  incr retries
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO route: no instance for the pin $pin_name that has no access point"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "ECO route: the pin $pin_name that has no access point has no net"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "ECO route: $pin_name had no access point; net [$net getName] loses its wires, routing again (retry $retries)"
+}
 if {![design_is_routed]} {
   error "ECO route: the design has unrouted nets"
 }

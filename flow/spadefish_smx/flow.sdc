@@ -42,12 +42,15 @@ set_timing_derate -early 0.89 -cell_delay [get_cells u_tile*]
 # margin at global routing to misses at FF in sign-off: -1.6 ps from p_ready in run closure-4 and
 # -3.7 ps from score_data[1015] into u_score_input.g_slice[7].slice_q[119]_reg/D in trial
 # closure-5, 13.7 ps below the figure that the repair had left. Once the tree stands, the registers
-# that the inputs reach take 20 ps more hold uncertainty in the flow. p_ready is left out: its
-# paths into the output bank's gates bind setup at SS.
+# that the inputs reach take 20 ps more hold uncertainty in the flow. The two ready inputs are
+# left out: their paths into clock gates' enables bind setup at SS. Run closure-6 took stat_ready
+# in, and its repair put two HB4 delay cells on stat_ready's path, which sign-off then read 20.4 ps
+# short of setup at SS into u_row_stats.g_skid[1].u_gate_skid.u_icg/ENA (the flow's own view read
+# every setup path at SS +10.9 ps or better).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set input_hold_pins {}
   set held_inputs [get_ports {score_valid score_row[*] score_half score_first score_last
-    score_data[*] stat_ready reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
+    score_data[*] reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
   foreach pin [get_fanout -from $held_inputs -endpoints_only -flat] {
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} {
