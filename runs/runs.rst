@@ -350,6 +350,17 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0
      - 0 router violations
      - port skew 45.1 ps at SS routed (flow's report)
+   * - closure-6 (clean run)
+     - both
+     - tile SIGNOFF PASS, closed and recovered; top SIGNOFF FAIL closed and recovered (slack,
+       electrical); scan shift, Vt mix, leakage and hand-off views pass; flat timing fails
+     - tile +54.1 (sign-off); top -20.4 (sign-off, SS, ``stat_ready`` into a skid gate)
+     - top -51.4 (sign-off, 4 endpoints)
+     - tile +8.4 (sign-off); top met at every corner (sign-off); flat -0.5 (func, FF)
+     - 0
+     - 0 router violations; the routed ECO's edits stopped on DRT-1231, swaps kept
+     - one slew, 330.3 ps on ``_35656_/D``; clocks PASS (port skew 49.7 ps at SS in the flow's
+       report); recovered RVT 72.6% (tile), 77.3% (top)
 
 Records
 =======
@@ -364,6 +375,10 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``closure-6.rst``: run closure-6, a clean ``make signoff`` of e7315e1 that signed off the tile,
+  closed and recovered, passed the top's clocks and hold, and failed the top on one setup path
+  from ``stat_ready`` and the slew behind ``place11096``; with trial closure-7, the top from its
+  placement with the fixes of aa8187b.
 - ``closure-5.rst``: trial closure-5, the top's tree with the round on the port registers, on a
   placement rebuilt from the same inputs as closure-4's, routed, with a partial sign-off.
 - ``closure-4.rst``: run closure-4, a clean ``make signoff`` of dc0b2bc that signed off the tile,
