@@ -254,6 +254,7 @@ the run that shows the result.
      - Open after closure-1: SS spread 147.3 ps, port skew 96.4 / 57.7 / 71.5 ps at SS / FF / TT, clock slew 66.1 ps at TT (13 pins), 8,979 hold buffers, since the output bank's registers sit behind gates clocked at the target (C2). Tree trial top-cts-9 met the spread and port skew at the tree (77.5 ps, 37.1 / 25.8 / 27.6 ps) but was not routed.
        Closed in closure-2 (sign-off ``clocks`` passes): the registers aim at the median arrival, the bank's gates drive their leaves directly, and clock nets over 55 ps of slew at the tree are split. Routed, the flow's report reads SS spread 94.8 ps, port skew 37.7 / 25.9 / 27.9 ps at SS / FF / TT, clock slew 52.5 ps at TT (no pin over 60), 7,760 hold buffers; the tiles' pins sit 164.7 to 188.5 ps and the SRAM pins 70 to 93 ps ahead of the register mean at SS. closure-2 started from closure-1's placement, so a clean run has still to show it.
        Open again in closure-4, a clean ``make signoff`` of dc0b2bc: port skew 67.2 / 51.8 / 41.7 ps at SS / TT / FF routed (59.8 ps at SS at the tree), at ``u_p_output.p_row[0]_reg``, since the bank on ``p_ready`` aims 40 ps after the median while the limit counts from the mean, which lay 15 ps under the median, and the delay rounds had not settled (``runs/closure-4.rst``). The tree now ends with a round that holds the port registers within 42 ps of the mean at the tree: trial closure-5 read 41.4 / 27.4 / 31.5 ps at SS / FF / TT there and 45.1 / 34.5 / 38.1 ps routed, and a sign-off of its clocks group passed on that layout (``runs/closure-5.rst``); no clean ``make signoff`` has used it yet.
+       Closed in closure-6, a clean ``make signoff`` of e7315e1 with the tree's round on the port registers (c4c814e): sign-off's ``clocks`` passes at both levels, closed and recovered; the flow's routed report reads port skew 49.7 / 40.7 / 43.5 ps at SS / FF / TT and an SS spread of 136.9 ps, with 9,682 hold buffers counted (``runs/closure-6.rst``). The spread stays over the 100 ps aim, since the macro pins are clocked 61 to 101 ps ahead of the mean at SS by plan and the rest was not separated.
    * - C2
      - ``p_ready`` misses setup into the output bank's clock gates.
      - -51.3 ps at SS in the top's run (8 endpoints), -83.0 ps in flat timing: the gates were
@@ -264,6 +265,7 @@ the run that shows the result.
      - Open after closure-1: -7.3 ps at SS in the top's run (3 endpoints, into ``u_p_output.read_pointer[2]_reg``), -21.6 ps in flat timing (from -83.0 ps), into the same register and the bank gates 4 and 0.
        Met in the top's sign-off in closure-2: the gates are SLVT ICGx3 that drive their leaves without a trunk, the bank aims 40 ps after the register target (its registers landed 33.8 to 49.7 ps after it at the tree) and the read pointer 40 ps, the four far gates get a repeater on their enables, and the flow carries 25 ps of setup margin on the cells that ``p_ready`` reaches. The flow's own routed report reads the worst gate enable +4.6 ps without that margin; flat timing: see runs/closure-2.rst.
        Met in closure-4, a clean run: setup +25.0 ps at SS after the ECO in the flow's view and met in the sign-off; flat timing +23.4 ps at SS. The same run read hold -1.6 ps at FF on ``p_ready`` into the meta gate's enable, which stood 101 ps after the input's reference pin (row ``ready_meta_hold``), the late gate of C1's port skew.
+       Met in closure-6, a clean run: no ``p_ready`` path among the sign-off's misses, and no hold miss on it at any corner. The one setup miss of that run is ``stat_ready`` into a skid gate of the row statistics, -20.4 ps at SS (-19.5 ps flat), through two delay cells that the flow's hold margin on the inputs had added; aa8187b leaves ``stat_ready`` out of that margin (row ``stat_ready_setup``).
    * - C3
      - ``rst_n`` is timed as an input synchronous to ``clk``.
      - Its 555.5 ps input delay and the crossing bound left its path into
@@ -293,6 +295,7 @@ the run that shows the result.
        Open again in closure-2: after 377 swaps (a setup round added, hold margin 10 ps) the top's sign-off reads hold -0.6 ps at FF in both modes on one path, ``u_tile6/sum_out[11]`` into ``u_row_stats.capture_sums[185]_reg/D``, whose cells have no slower flavour left; setup is met at SS.
        Still open: flat timing reads that path -10.0 ps, 9.7 ps worse than the top's run with the tile's view (``runs/closure-3.rst``). Run closure-3 repaired it with 15 ps more hold uncertainty at the registers behind the tiles, which took their scan-in paths along (1,861 hold endpoints after global routing, 65 minutes of repair) and did not reach sign-off in its session; the flow now gives the tiles' arcs 6% more early derate instead, which reads that path -10.9 ps on closure-2's layout, and no run has used it yet. The ECO also has a clock round that slows the private clock buffers of gates still short of setup (trial top-eco-6).
        In closure-4, a clean run with the derate: the ECO took 3 minutes (8 slew, 561 hold swaps), the top's sign-off reads no hold miss from the tiles' outputs, and flat timing reads hold -0.1 ps at FF in func (-10.0 ps in closure-2) and -2.1 / -2.3 ps at FF / SS in shift, whose endpoints were not read. One sign-off hold miss stays, -1.6 ps on ``p_ready`` (C2), and one slew miss, 328.8 ps at SS on ``_35656_/D`` behind a BUFx2 already SLVT, which a flavour swap cannot fix (row ``slew_sized_driver``).
+       In closure-6 the stage runs in two sessions (e7315e1): ``eco.tcl`` swaps flavours (5 for slew, 549 for hold) and chooses on the extracted wires the edits that swaps cannot make, a BUFx4 for ``place11096`` and 74 delay cells; ``eco_route.tcl`` makes them on a fresh read and routes the 109 nets they touch. That routing read 581 and 496 violations in two passes and stopped in the third on DRT-1231 on an untouched net, so the stage kept the swaps alone; the top's sign-off then read no hold miss at any corner and the same slew (330.3 ps). aa8187b routes again after such a stop with that net's wires destroyed, as 'signoff help closing' says, and gives delay cells only to the flow's hold misses; row ``slew_sized_driver`` stays open until a run routes the edits.
    * - C6
      - The top's static IR drop at the register files is over its limit.
      - VDD 4.60% and VSS 4.73% against 2.7%.

@@ -12,63 +12,57 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-4 (`runs/closure-4.rst`), one `make signoff` from a clean checkout
-of commit `dc0b2bc` into an empty build folder, where the row names it; other rows come from run
-closure-2 (`runs/closure-2.rst`: the top rebuilt from its clock tree at commit `9f164e2` on run
-closure-1's placement, its ECO run again at `3e710eb`), as the row says. closure-4 signed off the
-tile, closed and recovered (SIGNOFF PASS), and failed the closed top's sign-off on three classes:
-port skew (67.2 ps at SS against 55.5 ps), one hold path on `p_ready` (-1.6 ps at FF) and one
-slew (328.8 ps at SS against 320 ps). The machine that ran closure-4 was replaced before its last
-steps (the recovered top's sign-off, scan shift, Vt mix, leakage and hand-off views) had been read,
-and its build folder went with it, so the pictures and report excerpts in the repository are still
-closure-2's. The Vt mix and leakage rows come from the recovery trials
-(`runs/leakage-recovery.rst`).
+Figures come from run closure-6 (`runs/closure-6.rst`), one `make signoff` from a clean checkout
+of commit `e7315e1` into an empty build folder, where the row names it; other rows name their run.
+closure-6 signed off the tile, closed and recovered (SIGNOFF PASS), and failed the top's sign-off,
+closed and recovered, on two checks: one setup path from `stat_ready` (-20.4 ps at SS closed,
+-27.7 ps recovered) and one slew (330.3 ps at SS against 320 ps). The layout pictures and report
+excerpts in `runs/reports/` come from closure-6; the clock-tree pictures and the IR map are
+closure-2's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered: setup +10.15 ps, hold +8.6 ps, SIGNOFF PASS | closure-4 |
-| clock, top | as above, both modes | setup met at SS (+25.0 ps after the ECO in the flow's view); hold -1.6 ps (FF) and -1.1 ps (TT), 1 endpoint, `p_ready` into `u_p_output.u_gate_meta.u_icg/ENA`; SIGNOFF FAIL | closure-4 |
-| flat timing, both levels | as above | func: setup +23.4 ps, hold +12.8 ps (SS), setup +141.2 ps, hold -0.1 ps (FF); shift: hold -2.1 ps (FF), -2.3 ps (SS) | closure-4, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 67.2 ps (SS), 51.8 ps (TT), 41.7 ps (FF), at `u_p_output.p_row[0]_reg`; clock slew passes in sign-off | closure-4, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | one slew miss, 328.8 ps at SS on `_35656_/D` in both modes | closure-4 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-2 bench |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered: setup +10.15 ps, hold +8.6 ps, SIGNOFF PASS | closure-6 |
+| clock, top | as above, both modes | setup -20.4 ps at SS in func, 4 endpoints, `stat_ready` into `u_row_stats.g_skid[1].u_gate_skid.u_icg/ENA`; hold met at SS, TT and FF in both modes; SIGNOFF FAIL (recovered: setup -27.7 ps) | closure-6 |
+| flat timing, both levels | as above | func: setup -19.5 ps (SS, `stat_ready`), hold +15.6 ps (SS), setup +142.8 ps, hold -0.5 ps (FF, into `u_p_output.g_entry[3].g_slice[6]`); shift: hold +0.7 ps (FF), +24.9 ps (SS); recovered: func setup -27.2 ps (SS), hold +0.7 ps (FF) | closure-6, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | sign-off `clocks` passes; port skew 49.7 ps (SS), 40.7 ps (FF), 43.5 ps (TT) in the flow's routed report | closure-6, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | one slew miss, 330.3 ps at SS on `_35656_/D` in both modes (driver `place11096`, BUFx2 SLVT) | closure-6 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-6 sign-off figures |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-4 | closure-2, closure-4 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5%; top SLVT 1.0%, RVT 1.1%. Recovered in trials: tile SLVT 0.1%, RVT 72.6% of 19,679 cells (SIGNOFF PASS); top SLVT 0.8%, RVT 75.0% of 42,359 (on closure-2's top, which is not closed) | closure-2, `make vt-mix`; trials vt-tile-3, vt-top-5 |
-| TT leakage | before and after recovery, per level and for the block | tile 0.0303 to 0.0143 mW; top's own cells 0.0753 to 0.0400 mW, with its SRAM and register-file models 2.3955 to 2.3602 mW; block (eight tiles, the top's own cells, the macros) 2.638 to 2.475 mW, Liberty state average | `make leakage`, `make leakage-recovered` in trials vt-tile-3, vt-top-5 |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-6 | closure-2, closure-6 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 1.0%, RVT 1.5% of 44,343. Recovered: tile SLVT 0.1%, RVT 72.6% (SIGNOFF PASS); top SLVT 0.8%, RVT 77.3% (its sign-off fails on the closed top's two misses) | closure-6, `make vt-mix` |
+| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07966 to 0.03946 mW, with its SRAM and register-file models 2.39985 to 2.35965 mW; block (eight tiles and the top) 2.642 to 2.474 mW, Liberty state average | closure-6, `make leakage` |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-2, closure-1 |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations, LVS clean, DRC clean outside the 18 rules that stock blocks break too (194 of 968 windows run) | closure-2 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the final netlists; a skipped flop fails | closure-2, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-2, closure-1 |
+| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-6 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on 194 of 968 windows, 89,682 markers in the 18 rules that stock blocks break too not judged) | closure-6 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-6, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-6 sign-off |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
-GDS and its views, with SIGNOFF PASS; the top from synthesis to GDS with its own clock tree (a
-spine down the central channel, the registers balanced to the median arrival, the output bank's
-gates clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps
-under the bumps, and a routed ECO by Vt swaps; in the top's sign-off: setup including `p_ready`
-(closure-2 and closure-4), clock slew and the static IR drop, and in closure-2 also port skew
-and every slew limit, which closure-4 failed; the leakage recovery as a stage of
-its own with the recovered levels' sign-off against the closed layouts, which signed off the
-recovered tile (closure-4, and trial vt-tile-3 also with `--release`); the hand-off views and notes
-(`doc/handoff.rst`).
+GDS and its views, with SIGNOFF PASS closed and recovered; the top from synthesis to GDS with its
+own clock tree (a spine down the central channel, the registers balanced to the median arrival
+with a last round on the port registers, the output bank's gates clocked for `p_ready`),
+asynchronous reset inputs, a scan enable buffer tree, the M8 straps under the bumps, and a routed
+ECO by Vt swaps; in the top's sign-off of closure-6: clocks (port skew), hold at every corner in
+both modes, `p_ready` setup, IR drop, routing, LVS, DRC, die-area goals, power and the function
+checks; the scan shift
+and flat timing in shift mode; the leakage recovery as a stage of its own, which brings both
+levels inside the Vt mix; the hand-off views and notes (`doc/handoff.rst`).
 
-Open, each in `tb/pending` with its figure: the top's sign-off in a clean run (closure-4: port
-skew 67.2 ps at SS, rows `port_skew`; hold -1.6 ps at FF on `p_ready`, `ready_meta_hold`; one slew
-of 328.8 ps, `slew_sized_driver`); flat hold at FF, -0.1 ps in func and -2.1 / -2.3 ps at FF / SS in
-shift (`flat_timing`); the recovered top's sign-off, Vt mix and leakage from a run whose top is
-closed (`vt_mix`, `tt_leakage`); and the release. The tree now ends with a round on the port
-registers, aimed at the cause of the first two: trial closure-5, which routed the top with it on
-a placement of the same inputs, read port skew 45.1 ps at SS routed (closure-4: 67.2 ps), and a
-sign-off of its slack, clocks and electrical groups passed `clocks` and no longer read the hold
-into the `p_ready` gate, but failed one new hold path at FF, -3.7 ps from `score_data[1015]`
-(`input_hold_reference`), and the same slew (`runs/closure-5.rst`). No clean `make signoff` has
-used the round yet. The design is therefore not signed off.
+Open, each in `tb/pending` with its figure: the top's setup from `stat_ready` (-20.4 ps at SS,
+row `stat_ready_setup`), which the flow's hold margin on the inputs caused and commit `aa8187b`
+removes; the slew behind `place11096` (330.3 ps, row `slew_sized_driver`), for which the routed
+ECO now resizes the driver in a second session, whose routing in closure-6 stopped on a pin
+without access point (DRT-1231) and kept the swaps alone, and which `aa8187b` routes again after
+such a stop; flat hold at FF, -0.5 ps into the output FIFO (`flat_timing`); the recovered top's
+sign-off (`vt_mix`); and the release. No clean `make signoff` has used `aa8187b` yet, so the
+design is not signed off. Trial closure-7 runs the top with it from closure-6's placement
+(`runs/closure-6.rst`).
 
 ## RTL freeze
 
@@ -134,8 +128,8 @@ recovered, in one run from an empty build folder:
 Each `signoff` run records its figures (`--record`); the recovered configurations keep the
 levels' names, so the locked limits apply, and add `[frozen]` against the closed layout. Every
 step runs, and the target fails at the end if any failed. The closed levels' own steps took
-about five hours from an empty build folder on this 15-core machine (closure-1); the recovery
-adds its stage and the recovered levels' sign-off to that.
+about five hours from an empty build folder on the 15-core machine of closure-1; the whole run,
+recovery included, took 2 hours 53 minutes in closure-6.
 Tile utilization and the channels between tiles are held by the floorplan check of `make
 check`. The skew at the port registers is judged by the `clocks` check of `signoff` itself;
 `flow/common/clock_report.tcl` writes the tree's latency, spread, port skew, clock slew and
@@ -143,7 +137,9 @@ buffer counts of each stage for the records in `runs/`, and judges nothing.
 The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and `make top`
 (`top-place` to `top-finish`), each starting from the database of the stage before. The top's
 route stage ends with an ECO on the routed, filled database (`flow/spadefish_smx/eco.tcl`) that
-fixes the last slew and hold misses by Vt swaps alone, so that no net is routed again. The
+fixes slew and hold misses by Vt swaps, and then routes, in a second session on a fresh read of
+the swapped database, the edits that swaps cannot make (`eco_edits.tcl`, `eco_route.tcl`: a larger
+driver, delay cells), keeping the swaps alone if that routing fails. The
 leakage recovery by Vt swap (`flow/common/vt_recover.tcl`, `make tile-recover` and `make
 top-recover`, or `make recover` for both) is a stage of its own on the closed design
 (`runs/leakage-recovery.rst`). `make clock-images` draws both levels' routed clock trees into
