@@ -1,6 +1,6 @@
-===========================
+============================
 Spadefish-SMX hand-off notes
-===========================
+============================
 
 Spadefish-SMX is delivered as one hard macro, ``spadefish_smx``: eight hardened ``smx_tile``
 instances, sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64``, with its own logic around
@@ -14,11 +14,11 @@ Status
 
 No release has been made: there is no ``v1.0`` tag, and ``signoff run --release`` has not passed
 at the top. The closed tile is signed off (SIGNOFF PASS, run closure-1, and again in the run of
-``make signoff`` that ``runs/runs.rst`` lists last, closure-4), and so is the recovered tile
-(closure-4, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the same, byte
-for byte, as that of every clean run since closure-1). The top is not signed off; what stands open is in
-"Open items" below. The recovered top's figures below come from trial vt-top-5, whose closed top
-(closure-2's, with the ECO of trial top-eco-6) is itself not closed.
+``make signoff`` that ``runs/runs.rst`` lists last, closure-6), and so is the recovered tile
+(closure-4 and closure-6, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the
+same, byte for byte, as that of every clean run since closure-1). The top is not signed off, closed
+or recovered; what stands open is in "Open items" below. The figures below come from run
+closure-6, whose top fails its sign-off on one setup path and one slew.
 
 What is delivered
 =================
@@ -169,12 +169,12 @@ register-file macros and the tiles (at the top) are not cells of the level.
      - recovered
      - requirement
    * - ``smx_tile``, 19,679 cells
-     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-1)
-     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (vt-tile-3)
+     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-6)
+     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (closure-6)
      - SLVT at most 32%, RVT at least 30%
-   * - ``spadefish_smx``, 42,359 cells
-     - SLVT 0.9%, LVT 94.4%, RVT 4.6% (top-eco-6)
-     - SLVT 0.8%, LVT 24.2%, RVT 75.0% (vt-top-5)
+   * - ``spadefish_smx``, 44,343 cells
+     - SLVT 1.0%, LVT 97.5%, RVT 1.5% (closure-6)
+     - SLVT 0.8%, LVT 21.9%, RVT 77.3% (closure-6)
      - SLVT at most 32%, RVT at least 30%
 
 The recovery stops where a swap would cost more SS setup slack than a cell has above 10 ps, and
@@ -196,17 +196,17 @@ own cells and the macros.
      - closed
      - recovered
    * - one ``smx_tile``
-     - 0.0303 mW (closure-1)
-     - 0.0143 mW (vt-tile-3)
+     - 0.0303 mW (closure-6)
+     - 0.0143 mW (closure-6)
    * - the top's own cells
-     - 0.0753 mW (top-eco-6)
-     - 0.0400 mW (vt-top-5)
+     - 0.0797 mW (closure-6)
+     - 0.0395 mW (closure-6)
    * - sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64`` (models, typical only)
      - 2.3202 mW
      - 2.3202 mW
    * - the block
-     - 2.638 mW
-     - 2.475 mW
+     - 2.642 mW
+     - 2.474 mW
 
 The SRAM and register-file models hold 94% of the block's leakage after recovery and have no other
 flavour.
@@ -214,12 +214,13 @@ flavour.
 Power and IR drop
 =================
 
-On the random-score workload at TT (sign-off's ``power`` check), the recovered top of vt-top-5
-draws 179.3 mW, 2.35 mW of it leakage, and one recovered tile 2.84 mW (2.92 mW closed). The
+On the random-score workload at TT (sign-off's ``power`` check), the closed top of closure-6
+draws 179.6 mW, and one recovered tile 2.84 mW (2.92 mW closed). The
 static drop is taken from the bump model of the Specification (section "Bump model"): each rail
 fed where its bumps land on M9, a bump every 43.2 um along rows 50 um apart per rail, 16 um pads.
 The top's worst drop is 2.12% (VDD, at the register files; limit 2.7%), the tile's 0.084% (limit
-0.3%), in closure-2 and in the recovered trials alike.
+0.3%), in closure-2 and in the recovered trials alike; sign-off's ``ir`` check passes at both
+levels in closure-6.
 
 Open items
 ==========
@@ -228,15 +229,15 @@ Each is on the pending list (``tb/pending``) with its figure, or in the run reco
 
 - The top is not yet signed off in a run from a clean checkout: see the README and the last
   ``make signoff`` run in ``runs/runs.rst``.
-- Hold from the tiles' outputs into the top's registers at FF reads about 9.7 ps worse in flat
-  timing than with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the
-  view). The flow gives the tiles' arcs 6% more early derate to cover it; in run closure-4, the
-  first clean run with it, flat hold at FF reads -0.1 ps in func and -2.1 ps in shift (-2.3 ps
-  at SS), endpoints not read.
-- Run closure-4's top fails its sign-off on port skew (67.2 ps at SS against 55.5 ps, the bank
-  on ``p_ready``), on hold into the meta gate's enable from ``p_ready`` (-1.6 ps at FF) and on
-  one slew of 328.8 ps at SS (``_35656_/D``); an integrator's ``p_ready`` budget counted from the
-  mean arrival is therefore not yet met at the late gate.
+- Hold from the tiles' outputs into the top's registers at FF reads worse in flat timing than
+  with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the view). The flow
+  gives the tiles' arcs 6% more early derate to cover it; in run closure-6 flat hold at FF reads
+  -0.5 ps in func, into the output FIFO (``u_p_output.g_entry[3].g_slice[6]``), and +0.7 ps in
+  shift.
+- Run closure-6's top fails its sign-off on setup from ``stat_ready`` (-20.4 ps at SS into a skid
+  gate of the row statistics; -27.7 ps recovered), so an integrator's ``stat_ready`` budget of
+  450 ps counted from the mean arrival is not yet met, and on one slew of 330.3 ps at SS
+  (``_35656_/D``). Port skew and hold pass there.
 - The SRAM and register-file timing and power rest on typical views only, with twice the OCV
   derate.
 - No ATPG patterns; the chains are flushed in simulation only.
