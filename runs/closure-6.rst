@@ -157,6 +157,55 @@ Trial closure-7
 
 Commit aa8187b changes only what runs after the top's placement (the SDC's post-tree branch and the
 ECO), so trial closure-7 starts the top from closure-6's placement (its ``3_place.odb``, with the
-tile's views and GDS copied from closure-6) in a build folder of its own, and runs ``make
-top-cts``, ``top-route``, ``top-finish`` and ``signoff-top``. It is a trial, not a ``make
-signoff``; its figures are in the next section when it has ended.
+tile's views, results and GDS copied from closure-6) in a build folder of its own, from a clone of
+aa8187b, and runs ``make top-cts`` and ``make top-route`` (20:29 to 21:56). It is a trial, not a
+``make signoff``, and signs nothing off.
+
+- Tree: 5,339 hold buffers in the tree's repair; global routing no overflow, setup -11.0 ps in the
+  flow's view on ``g_bank[7]``'s enable after repair (with its 25 ps more uncertainty on the cells
+  that ``p_ready`` reaches), 622 hold buffers for 642 endpoints (closure-6: 1,605 for 1,484, with
+  ``stat_ready`` in the margin); detailed routing 0 violations.
+- ECO, swaps and edits: before, setup -1.9 ps at SS and hold -4.5 ps at FF in the flow's view; 7
+  slew, 28 setup and 312 hold swaps; after, setup +6.7 ps at SS and hold +6.5 ps at FF; edits:
+  ``place11096`` BUFx2 to BUFx4 (88.8% of the limit on its net), no delay cell, since no endpoint
+  missed hold in the flow's view.
+- ECO, routing of that one resized driver (2 nets): the router's first pass read 457 violations and
+  its second 453; it stopped in its third on ``u_p_output.g_bank\[3\].slice_q\[31\]_reg/SE``
+  (DRT-1231), and the retry of aa8187b destroyed that net's wires (``scan_enable_392``) and routed
+  again, as planned. The routing was stopped by hand at 21:56, so that the trial could reach
+  sign-off in the session; the stop also ended ``make top-route``, and the stage's fallback (the
+  swaps alone as ``5_route.odb``) was then made by hand, ``5_route.sdc`` written and ``make
+  top-finish`` and ``make signoff-top`` run (21:56 to 22:3x). The route-stage gates at
+  ``5_route`` did not run; those of ``6_final`` did, in ``top-finish``.
+- The violations do not come from the edit alone. The kit's flavours differ only in their implant
+  layers (LVTN/LVTP, SLVTN/SLVTP, RVTN/RVTP in its LEF), which the router checks, and the first
+  pass's counts matched the swap counts (581 for 554 swaps in closure-6, 457 for 347 here). A
+  second trial routed the same resize on closure-7's database without the swaps (the swaps to be
+  made after routing): its first pass still read 250 violations at half way, on 8 threads, and was
+  stopped to leave the machine's memory to the sign-off run. The cause was not found. 'signoff
+  help closing' names a second way, which no run here has tried: destroy every wire, keep the
+  guides, and run detailed routing in full (20 minutes on its example, slack within 7 ps).
+
+Sign-off of the trial's top (``signoff run signoff/spadefish_smx.toml``, its own build folder),
+SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup met at every corner (``stat_ready`` no longer misses); hold -1.4 ps at FF in func
+       and shift, ``p_ready`` into ``u_p_output.u_gate_valid.u_icg/ENA`` through one HB4 delay
+       cell, the input's minimum delay counting from ``u_score_input.g_slice[2].slice_q[54]_reg``
+       at 296.7 ps while the gate's clock pin reads 353.0 ps; the flow's view read hold at FF +6.5
+       ps after its swaps
+   * - electrical
+     - the same slew, 328.6 ps at SS on ``_35656_/D``
+   * - clocks
+     - port skew 56.5 ps at SS in func against 55.5 ps, ``u_p_output.p_shift[5]_reg/CLK`` at
+       552.4 ps against the mean of 495.9 ps; 18 of 2,144 port registers over (closure-6 passed
+       at 49.7 ps on the same tree: the routed arrivals moved with the hold repair's changes)
+
+The flow's routed report: setup +4.9 ps at SS, hold +6.5 ps at FF; port skew 56.5 ps at SS at
+``u_p_output.p_shift[5]_reg`` (closure-6: 49.7 ps), SS spread 98.5 ps, 8,657 hold buffers counted.

@@ -57,12 +57,15 @@ levels inside the Vt mix; the hand-off views and notes (`doc/handoff.rst`).
 Open, each in `tb/pending` with its figure: the top's setup from `stat_ready` (-20.4 ps at SS,
 row `stat_ready_setup`), which the flow's hold margin on the inputs caused and commit `aa8187b`
 removes; the slew behind `place11096` (330.3 ps, row `slew_sized_driver`), for which the routed
-ECO now resizes the driver in a second session, whose routing in closure-6 stopped on a pin
-without access point (DRT-1231) and kept the swaps alone, and which `aa8187b` routes again after
-such a stop; flat hold at FF, -0.5 ps into the output FIFO (`flat_timing`); the recovered top's
-sign-off (`vt_mix`); and the release. No clean `make signoff` has used `aa8187b` yet, so the
-design is not signed off. Trial closure-7 runs the top with it from closure-6's placement
-(`runs/closure-6.rst`).
+ECO chooses a BUFx4 but whose routing does not converge on the routed top (closure-6 and trial
+closure-7 read hundreds of router violations in the first passes, even for this one cell, cause not
+found), so the stage keeps the swaps alone; flat hold at FF, -0.5 ps into the output FIFO
+(`flat_timing`); the recovered top's sign-off (`vt_mix`); and the release. Trial closure-7 ran the
+top with `aa8187b` from closure-6's placement (`runs/closure-6.rst`): its sign-off met setup at
+every corner, but read hold -1.4 ps at FF on `p_ready` into the valid gate (`ready_valid_hold`),
+port skew 56.5 ps at SS (`port_skew`, where closure-6 read 49.7 ps on the same tree as built) and
+the same slew (328.6 ps). No clean `make signoff` has used `aa8187b`, and the design is not signed
+off.
 
 ## RTL freeze
 
