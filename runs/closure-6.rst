@@ -186,8 +186,11 @@ aa8187b, and runs ``make top-cts`` and ``make top-route`` (20:29 to 21:56). It i
   help closing' names a second way, which no run here has tried: destroy every wire, keep the
   guides, and run detailed routing in full (20 minutes on its example, slack within 7 ps).
 
-Sign-off of the trial's top (``signoff run signoff/spadefish_smx.toml``, its own build folder),
-SIGNOFF FAIL:
+Sign-off of the trial's top (``signoff run signoff/spadefish_smx.toml``, its own build folder;
+``runs/reports/closure-7_signoff_trial.txt``, the ECO's lines in ``closure-7_eco.txt``): SIGNOFF
+FAIL, 25 checks passed, failed slack, clocks, electrical and levels. ``levels`` fails because the
+trial's tile GDS was copied from closure-6 and no sign-off run of the trial's own judged it; drc,
+lvs, routing, ir, power and the function checks pass. The three others:
 
 .. list-table::
    :header-rows: 1
