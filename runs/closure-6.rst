@@ -175,7 +175,7 @@ aa8187b, and runs ``make top-cts`` and ``make top-route`` (20:29 to 21:56). It i
   again, as planned. The routing was stopped by hand at 21:56, so that the trial could reach
   sign-off in the session; the stop also ended ``make top-route``, and the stage's fallback (the
   swaps alone as ``5_route.odb``) was then made by hand, ``5_route.sdc`` written and ``make
-  top-finish`` and ``make signoff-top`` run (21:56 to 22:3x). The route-stage gates at
+  top-finish`` and ``make signoff-top`` run (21:56 to 22:20). The route-stage gates at
   ``5_route`` did not run; those of ``6_final`` did, in ``top-finish``.
 - The violations do not come from the edit alone. The kit's flavours differ only in their implant
   layers (LVTN/LVTP, SLVTN/SLVTP, RVTN/RVTP in its LEF), which the router checks, and the first
