@@ -172,14 +172,14 @@ aa8187b, and runs ``make top-cts`` and ``make top-route`` (20:29 to 21:56). It i
 - ECO, routing of that one resized driver (2 nets): the router's first pass read 457 violations and
   its second 453; it stopped in its third on ``u_p_output.g_bank\[3\].slice_q\[31\]_reg/SE``
   (DRT-1231), and the retry of aa8187b destroyed that net's wires (``scan_enable_392``) and routed
-  again, as planned. The routing was stopped by hand at 21:56, so that the trial could reach
-  sign-off in the session; the stop also ended ``make top-route``, and the stage's fallback (the
-  swaps alone as ``5_route.odb``) was then made by hand, ``5_route.sdc`` written and ``make
+  again, as planned. The routing was stopped at 21:56 by ending its process, so that the trial could reach
+  sign-off the same evening; the stop also ended ``make top-route``, and the stage's fallback (the
+  swaps alone as ``5_route.odb``) was then made outside make, ``5_route.sdc`` written and ``make
   top-finish`` and ``make signoff-top`` run (21:56 to 22:20). The route-stage gates at
   ``5_route`` did not run; those of ``6_final`` did, in ``top-finish``.
 - The violations do not come from the edit alone. The kit's flavours differ only in their implant
-  layers (LVTN/LVTP, SLVTN/SLVTP, RVTN/RVTP in its LEF), which the router checks, and the first
-  pass's counts matched the swap counts (581 for 554 swaps in closure-6, 457 for 347 here). A
+  layers (LVTN/LVTP, SLVTN/SLVTP, RVTN/RVTP in its LEF), which the router may check, and the first
+  pass's counts were close to the swap counts (581 for 554 swaps in closure-6, 457 for 347 here). A
   second trial routed the same resize on closure-7's database without the swaps (the swaps to be
   made after routing): its first pass still read 250 violations at half way, on 8 threads, and was
   stopped to leave the machine's memory to the sign-off run. The cause was not found. 'signoff
