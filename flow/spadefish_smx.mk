@@ -98,9 +98,15 @@ TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 TOP_ECO_ROUTE_END_ITERATION = 20
 # Routing starts again at most this many times after stopping on a pin without access point
 TOP_ECO_ROUTE_RETRIES = 3
-# The top's first ECO routing that took up every net (top-eco-1) had 438,354 violations after 30
-# minutes, so the routing of the edits gets 45 minutes before the stage falls back to the swaps
-TOP_ECO_ROUTE_SECONDS = 2700
+# Routing only the nets that the edits touched did not converge on the top: in trial closure-7 one
+# resized driver (2 nets) read 457 and 453 violations in the first two passes and stopped on a
+# pin without access point. So every signal net loses its wires and is routed again from its
+# guides, clock nets kept, as 'signoff help closing' describes for a routed block; the top's own
+# detailed routing took 27.7 minutes in closure-7. The top's first ECO routing that took up every
+# net without its guides (top-eco-1) had 438,354 violations after 30 minutes, so the routing gets
+# 50 minutes before the stage falls back to the swaps.
+TOP_ECO_ROUTE_ALL = 1
+TOP_ECO_ROUTE_SECONDS = 3000
 
 define top_eco
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
@@ -112,7 +118,8 @@ define top_eco
 	rm -f $(TOP_RESULTS)/5_4_eco_routed.odb
 	if timeout -k 60 $(TOP_ECO_ROUTE_SECONDS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=eco_route ECO_OUT=5_4_eco ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
-	    ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
+	    ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' \
+	    ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
 	  cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
 	else \
 	  echo "ECO route failed or timed out: the top keeps the ECO's swaps alone (eco_route.log)"; \

@@ -139,8 +139,12 @@ export READY_REGISTER_LATE = 40
 export READY_ENABLE_REACH = 60
 # Registers on port paths aim within this many ps of the mean of all registers at the tree
 # (placement estimate, SS), against the port skew limit of 55.5 ps: in run closure-4 port skew
-# read 59.8 ps at the tree and 67.2 ps routed at SS, 7.4 ps more, and in closure-2 39.1 and 37.7 ps
-export PORT_SKEW_AIM = 42
+# read 59.8 ps at the tree and 67.2 ps routed at SS, 7.4 ps more, and in closure-2 39.1 and 37.7 ps.
+# On one tree of 41.4 ps at SS, run closure-6 read 49.7 ps routed and trial closure-7 56.5 ps (its
+# hold repair and routing differed): the routed mean falls 22 to 44 ps below the tree's estimate
+# while the output bank, behind delay buffers, stays late. The aim is therefore 34 ps, under the
+# limit by closure-7's growth of 15.1 ps and 6 ps more.
+export PORT_SKEW_AIM = 34
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

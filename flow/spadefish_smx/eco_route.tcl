@@ -5,7 +5,8 @@
 # them. The recipe follows 'signoff help closing' (ECOs): fillers out, incremental global routing
 # opened, the edits made, only the new and resized cells legalised while every other cell is
 # locked, the wires of each net whose pins changed or moved destroyed, incremental global routing
-# closed, detailed routing, fill and supplies again. The session fails, and the stage keeps the
+# closed, detailed routing, fill and supplies again. With ECO_ROUTE_ALL at 1 every signal net is
+# routed again from its guides, not only the touched ones. The session fails, and the stage keeps the
 # swaps alone (flow/spadefish_smx.mk), if any net is left unrouted or the router leaves a
 # violation.
 
@@ -82,6 +83,16 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+# With ECO_ROUTE_ALL at 1 every signal net loses its wires and is routed again from its guides,
+# the clock nets keeping theirs ('signoff help closing': on a routed block that took 20 minutes and
+# kept slack within 7 ps, where routing only the touched nets can stop on untouched ones)
+if {[env_var_equals ECO_ROUTE_ALL 1]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
     }
   }

@@ -43,10 +43,18 @@ set_timing_derate -early 0.89 -cell_delay [get_cells u_tile*]
 # -3.7 ps from score_data[1015] into u_score_input.g_slice[7].slice_q[119]_reg/D in trial
 # closure-5, 13.7 ps below the figure that the repair had left. Once the tree stands, the registers
 # that the inputs reach take 20 ps more hold uncertainty in the flow. The two ready inputs are
-# left out: their paths into clock gates' enables bind setup at SS. Run closure-6 took stat_ready
+# left out: their paths into clock gates' enables bind setup at SS (p_ready takes 10 ps above). Run closure-6 took stat_ready
 # in, and its repair put two HB4 delay cells on stat_ready's path, which sign-off then read 20.4 ps
 # short of setup at SS into u_row_stats.g_skid[1].u_gate_skid.u_icg/ENA (the flow's own view read
 # every setup path at SS +10.9 ps or better).
+# p_ready's own hold into the bank's gates read -1.4 ps at FF in trial closure-7 (into
+# u_p_output.u_gate_valid.u_icg/ENA), where the flow's view read +6.5 ps after the ECO's swaps:
+# once the tree stands, the cells that p_ready reaches take 10 ps more hold uncertainty, half the
+# other inputs' figure, under the 25 ps of setup uncertainty above that keeps the repair's delay
+# cells off its setup.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_clock_uncertainty -hold 18 $ready_clock_pins
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set input_hold_pins {}
   set held_inputs [get_ports {score_valid score_row[*] score_half score_first score_last
