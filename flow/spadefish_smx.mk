@@ -108,9 +108,14 @@ TOP_ECO_ROUTE_RETRIES = 3
 TOP_ECO_ROUTE_ALL = 1
 TOP_ECO_ROUTE_SECONDS = 3000
 
+# Port registers more than this many ps after the mean arrival at SS on the extracted wires get
+# faster clock buffers (eco_port_skew.tcl), against the limit of 55.5 ps: in trial eco-route-all
+# the full routing of the ECO moved port skew by 0.3 ps.
+TOP_ECO_PORT_SKEW_AIM = 48
+
 define top_eco
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco \
+	  RUN_LOG_NAME_STEM=eco ECO_IN=5_3_fillcell ECO_OUT=5_4_eco ECO_PORT_SKEW_AIM=$(TOP_ECO_PORT_SKEW_AIM) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_GUARD=$(TOP_ECO_SETUP_GUARD) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD) \
 	  ECO_RESIZE_SLEW_AIM=$(TOP_ECO_RESIZE_SLEW_AIM) ECO_BUFFER_HOLD_MARGIN=$(TOP_ECO_BUFFER_HOLD_MARGIN) \

@@ -78,6 +78,9 @@ proc setup_slack {cell} {
   return $worst
 }
 
+# Port skew: the clock buffers of late port registers take a faster flavour (eco_port_skew.tcl)
+source $::env(TOP_FLOW_DIR)/eco_port_skew.tcl
+
 # Slew: the driver of each pin over its limit takes the next faster flavour
 set slew_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -270,7 +273,7 @@ for {set round 1} {$round <= 12} {incr round} {
     break
   }
 }
-puts "ECO swaps: $slew_swaps faster for slew, $setup_swaps faster for setup, $clock_swaps clock buffers slower,\
+puts "ECO swaps: $port_swaps clock buffers faster for port skew, $slew_swaps faster for slew, $setup_swaps faster for setup, $clock_swaps clock buffers slower,\
   $hold_swaps slower for hold"
 
 report_routed_figures ECO after
