@@ -553,17 +553,15 @@ foreach entry $::hung {
 # 1.6 ps short at FF. Here a group whose latest port register lies more than PORT_SKEW_AIM ps
 # after the mean loses one delay buffer a round, and a group whose earliest lies as far before it
 # gains one where its latest stays inside the aim. Port registers are found as in the clock
-# report, on enabled arcs, but without the scan ports, which flow.sdc leaves free so that they
-# reach every flop.
+# report, on enabled arcs, the scan chains' first and last flops included, but not from scan_en
+# and scan_mode, which reach every flop while flow.sdc leaves scan_en free. Until 3ab8e7b the
+# scan ports were all left out, so the round missed the chains' ends: in run closure-8 it read
+# 33.9 ps at SS while the tree's report read 41.2 ps at u_row_stats.capture_sums[175]_reg.
 set port_inputs [lmap port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in {clk reg_clk} || [string match scan_* $name]} continue
+  if {[get_full_name $port] in {clk reg_clk scan_en scan_mode}} continue
   set port
 }]
-set port_outputs [lmap port [all_outputs] {
-  if {[string match scan_* [get_full_name $port]]} continue
-  set port
-}]
+set port_outputs [all_outputs]
 set ::port_insts {}
 foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] \
                [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled]] {

@@ -19,17 +19,14 @@ set port_clock clk
 set port_corner slow
 
 # Port registers: those that capture from an input or launch to an output, on enabled arcs, as the
-# clock report counts them; the scan ports are left out, since the flow's constraints leave
-# scan_en free and it reaches every flop.
+# clock report and sign-off count them, the scan chains' first and last flops included; scan_en
+# and scan_mode are left out, since the flow's constraints leave scan_en free and it reaches every
+# flop, where the functional mode holds both at 0.
 set port_inputs [lmap port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in {clk reg_clk} || [string match scan_* $name]} continue
+  if {[get_full_name $port] in {clk reg_clk scan_en scan_mode}} continue
   set port
 }]
-set port_outputs [lmap port [all_outputs] {
-  if {[string match scan_* [get_full_name $port]]} continue
-  set port
-}]
+set port_outputs [all_outputs]
 set port_registers [dict create]
 foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] \
                [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled]] {
