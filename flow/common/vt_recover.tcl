@@ -258,6 +258,13 @@ if {$::env(DESIGN_NAME) eq "smx_tile"} {
   keep_structure "max broadcast to the tiles" from [get_pins -quiet {u_max_unit.bc_max*_reg/Q*
     u_max_unit.bc_shift*_reg/Q* u_max_unit.bc_half*_reg/Q*}]
   keep_structure "p_ready path" from [get_ports -quiet p_ready] 1
+  # Sign-off counts an input's budget from the late arrival of the register nearest the mean of
+  # the layout it reads, which read setup -31.9 ps at SS on the recovered top of run closure-8,
+  # score_valid into u_score_input.g_slice[7].u_gate.u_icg/ENA through five cells swapped to RVT,
+  # where this script's view kept its margin (closure-6: -27.7 ps from stat_ready). The paths of
+  # the score port's control inputs and of stat_ready keep their flavours.
+  keep_structure "score control and stat_ready paths" from [get_ports -quiet {score_valid score_row[*]
+    score_half score_first score_last stat_ready}]
 }
 
 # Port budgets count from a reference register's clock pin, so the registers on its clock path
