@@ -14,11 +14,13 @@ Status
 
 No release has been made: there is no ``v1.0`` tag, and ``signoff run --release`` has not passed
 at the top. The closed tile is signed off (SIGNOFF PASS, run closure-1, and again in the run of
-``make signoff`` that ``runs/runs.rst`` lists last, closure-6), and so is the recovered tile
-(closure-4 and closure-6, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the
+``make signoff`` that ``runs/runs.rst`` lists last, closure-8), and so is the recovered tile
+(closure-4, closure-6 and closure-8, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the
 same, byte for byte, as that of every clean run since closure-1). The top is not signed off, closed
 or recovered; what stands open is in "Open items" below. The figures below come from run
-closure-6, whose top fails its sign-off on one setup path and one slew.
+closure-8, whose closed top fails its sign-off on port skew alone (59.4 ps at SS against 55.5
+ps) and whose recovered top also on setup from ``score_valid``; trial closure-8b, with the fixes
+on closure-8's routed top, signed off its recovered top (not a clean run).
 
 What is delivered
 =================
@@ -169,18 +171,19 @@ register-file macros and the tiles (at the top) are not cells of the level.
      - recovered
      - requirement
    * - ``smx_tile``, 19,679 cells
-     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-6)
-     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (closure-6)
+     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-8)
+     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (closure-8)
      - SLVT at most 32%, RVT at least 30%
-   * - ``spadefish_smx``, 44,343 cells
-     - SLVT 1.0%, LVT 97.5%, RVT 1.5% (closure-6)
-     - SLVT 0.8%, LVT 21.9%, RVT 77.3% (closure-6)
+   * - ``spadefish_smx``, 44,046 cells
+     - SLVT 0.9%, LVT 97.2%, RVT 1.9% (closure-8)
+     - SLVT 0.8%, LVT 22.9%, RVT 76.3% (closure-8)
      - SLVT at most 32%, RVT at least 30%
 
 The recovery stops where a swap would cost more SS setup slack than a cell has above 10 ps, and
 never swaps the clock cells, XOR, XNOR and half adders (whose RVT fast views lack arcs), the
 running-sum loop and the max broadcast in the tile, the max merge loop, the broadcast to the
-tiles and the ``p_ready`` path at the top (``runs/leakage-recovery.rst``).
+tiles, the ``p_ready`` path and, from fe514cb, the paths of the score port's control inputs and
+of ``stat_ready`` at the top (``runs/leakage-recovery.rst``, ``runs/closure-8.rst``).
 
 TT leakage
 ==========
@@ -196,16 +199,16 @@ own cells and the macros.
      - closed
      - recovered
    * - one ``smx_tile``
-     - 0.0303 mW (closure-6)
-     - 0.0143 mW (closure-6)
+     - 0.0303 mW (closure-8)
+     - 0.0143 mW (closure-8)
    * - the top's own cells
-     - 0.0797 mW (closure-6)
-     - 0.0395 mW (closure-6)
+     - 0.0780 mW (closure-8)
+     - 0.0399 mW (closure-8)
    * - sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64`` (models, typical only)
      - 2.3202 mW
      - 2.3202 mW
    * - the block
-     - 2.642 mW
+     - 2.640 mW
      - 2.474 mW
 
 The SRAM and register-file models hold 94% of the block's leakage after recovery and have no other
@@ -214,13 +217,13 @@ flavour.
 Power and IR drop
 =================
 
-On the random-score workload at TT (sign-off's ``power`` check), the closed top of closure-6
-draws 179.6 mW, and one recovered tile 2.84 mW (2.92 mW closed). The
+On the random-score workload at TT (sign-off's ``power`` check), the closed top of closure-8
+draws 180.5 mW (179.3 mW recovered), and one recovered tile 2.84 mW (2.92 mW closed). The
 static drop is taken from the bump model of the Specification (section "Bump model"): each rail
 fed where its bumps land on M9, a bump every 43.2 um along rows 50 um apart per rail, 16 um pads.
 The top's worst drop is 2.12% (VDD, at the register files; limit 2.7%), the tile's 0.084% (limit
 0.3%), in closure-2 and in the recovered trials alike; sign-off's ``ir`` check passes at both
-levels in closure-6.
+levels in closure-8.
 
 Open items
 ==========
@@ -231,13 +234,15 @@ Each is on the pending list (``tb/pending``) with its figure, or in the run reco
   ``make signoff`` run in ``runs/runs.rst``.
 - Hold from the tiles' outputs into the top's registers at FF reads worse in flat timing than
   with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the view). The flow
-  gives the tiles' arcs 6% more early derate to cover it; in run closure-6 flat hold at FF reads
-  -0.5 ps in func, into the output FIFO (``u_p_output.g_entry[3].g_slice[6]``), and +0.7 ps in
-  shift.
-- Run closure-6's top fails its sign-off on setup from ``stat_ready`` (-20.4 ps at SS into a skid
-  gate of the row statistics; -27.7 ps recovered), so an integrator's ``stat_ready`` budget of
-  450 ps counted from the mean arrival is not yet met, and on one slew of 330.3 ps at SS
-  (``_35656_/D``). Port skew and hold pass there.
+  gives the tiles' arcs 6% more early derate to cover it; in run closure-8 flat hold at FF reads
+  +6.7 ps in func and +10.3 ps in shift.
+- Run closure-8's top fails its sign-off on port skew: 59.4 ps at SS against 55.5 ps at
+  ``u_row_stats.capture_sums[175]_reg``, closed and recovered, so a port budget counted from the
+  mean arrival is short by up to 3.9 ps at that register's port. Its recovered top also misses
+  setup from ``score_valid`` (-31.9 ps at SS into ``u_score_input.g_slice[7]``'s gate enable), so
+  the score port's 500 ps budget is not met on the recovered design of that run. Setup, hold and
+  slew pass on the closed top. Trial closure-8b's fixes closed both on closure-8's routed top;
+  no clean run has used them yet.
 - The SRAM and register-file timing and power rest on typical views only, with twice the OCV
   derate.
 - No ATPG patterns; the chains are flushed in simulation only.

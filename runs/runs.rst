@@ -361,6 +361,28 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0 router violations; the routed ECO's edits stopped on DRT-1231, swaps kept
      - one slew, 330.3 ps on ``_35656_/D``; clocks PASS (port skew 49.7 ps at SS in the flow's
        report); recovered RVT 72.6% (tile), 77.3% (top)
+   * - eco-route-all (trial, closure-7's ECO)
+     - spadefish_smx
+     - the ECO's edit routed with every signal net again from its guides; sign-off of slack,
+       clocks, electrical, routing and LVS: electrical, routing and LVS PASS
+     - +24.3 (sign-off)
+     - 0
+     - -1.4 (sign-off, FF, ``p_ready``, closure-7's)
+     - 0
+     - 0 router violations (45,093 nets)
+     - port skew 56.2 ps at SS (sign-off), closure-7's tree
+   * - closure-8 (clean run)
+     - both
+     - tile SIGNOFF PASS, closed and recovered; top SIGNOFF FAIL, closed (clocks) and recovered
+       (slack, clocks); flat timing of the closed levels, scan shift, Vt mix, leakage and hand-off
+       views pass
+     - tile +54.1 (sign-off); top +21.5 (sign-off); recovered top -31.9 (``score_valid``)
+     - 0 closed; recovered -62.6 (7 endpoints)
+     - tile +8.4; top +6.7 (sign-off, FF); flat +6.7 (func, FF)
+     - 0
+     - 0 router violations; the ECO routed every signal net (45,934)
+     - port skew 59.4 ps at SS at ``u_row_stats.capture_sums[175]_reg``; no slew miss;
+       recovered RVT 72.6% (tile), 76.3% (top)
 
 Records
 =======
@@ -375,6 +397,11 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``closure-8.rst``: run closure-8, a clean ``make signoff`` of 08e6856 that signed off the tile,
+  closed and recovered, met setup, hold and slew in the top's sign-off and in flat timing, and
+  failed the top on port skew alone (recovered: also setup from ``score_valid``); with trial
+  eco-route-all, the ECO's full routing on closure-7's top, and trial closure-8b, the ECO's port
+  skew round and the recovery's kept input paths on closure-8's routed top.
 - ``closure-6.rst``: run closure-6, a clean ``make signoff`` of e7315e1 that signed off the tile,
   closed and recovered, passed the top's clocks and hold, and failed the top on one setup path
   from ``stat_ready`` and the slew behind ``place11096``; with trial closure-7, the top from its

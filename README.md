@@ -12,33 +12,36 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-6 (`runs/closure-6.rst`), one `make signoff` from a clean checkout
-of commit `e7315e1` into an empty build folder, where the row names it; other rows name their run.
-closure-6 signed off the tile, closed and recovered (SIGNOFF PASS), and failed the top's sign-off,
-closed and recovered, on two checks: one setup path from `stat_ready` (-20.4 ps at SS closed,
--27.7 ps recovered) and one slew (330.3 ps at SS against 320 ps). The layout pictures and report
-excerpts in `runs/reports/` come from closure-6; the clock-tree pictures and the IR map are
-closure-2's.
+Figures come from run closure-8 (`runs/closure-8.rst`), one `make signoff` from a clean checkout
+of commit `08e6856` into an empty build folder, where the row names it; other rows name their run.
+closure-8 signed off the tile, closed and recovered (SIGNOFF PASS). The closed top passed every
+check of its sign-off but `clocks`: port skew 59.4 ps at SS against 55.5 ps, on one register.
+The recovered top failed the same check and setup from `score_valid` (-31.9 ps at SS). Trial
+closure-8b ran the fixes of commit `fe514cb` on closure-8's routed top (the ECO's port skew round
+and the recovery's kept input paths): its recovered top ended SIGNOFF PASS and its closed top
+passed every check but `record`. It is a trial, not a clean run, so the design is not signed
+off. The layout pictures and report excerpts in `runs/reports/` come from closure-8; the
+clock-tree pictures and the IR map are closure-2's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered: setup +10.15 ps, hold +8.6 ps, SIGNOFF PASS | closure-6 |
-| clock, top | as above, both modes | setup -20.4 ps at SS in func, 4 endpoints, `stat_ready` into `u_row_stats.g_skid[1].u_gate_skid.u_icg/ENA`; hold met at SS, TT and FF in both modes; SIGNOFF FAIL (recovered: setup -27.7 ps) | closure-6 |
-| flat timing, both levels | as above | func: setup -19.5 ps (SS, `stat_ready`), hold +15.6 ps (SS), setup +142.8 ps, hold -0.5 ps (FF, into `u_p_output.g_entry[3].g_slice[6]`); shift: hold +0.7 ps (FF), +24.9 ps (SS); recovered: func setup -27.2 ps (SS), hold +0.7 ps (FF) | closure-6, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | sign-off `clocks` passes; port skew 49.7 ps (SS), 40.7 ps (FF), 43.5 ps (TT) in the flow's routed report | closure-6, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | one slew miss, 330.3 ps at SS on `_35656_/D` in both modes (driver `place11096`, BUFx2 SLVT) | closure-6 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-6 sign-off figures |
+| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered SIGNOFF PASS | closure-8 |
+| clock, top | as above, both modes | setup +21.5 ps (SS), hold +6.7 ps (FF), +14.4 ps (TT), +23.5 ps (SS), TNS 0, both modes; SIGNOFF FAIL on `clocks` alone. Recovered: setup -31.9 ps at SS from `score_valid`, 7 endpoints (trial closure-8b: +10.8 ps, SIGNOFF PASS) | closure-8, closure-8b |
+| flat timing, both levels | as above | closed: func setup +21.5 ps (SS), hold +6.7 ps (FF); shift hold +10.3 ps (FF), +26.2 ps (SS); recovered: func setup -41.8 ps (SS), hold +6.7 ps (FF) | closure-8, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 59.4 ps (SS), 39.4 ps (FF), 46.5 ps (TT) at `u_row_stats.capture_sums[175]_reg`; clock slew passes; trial closure-8b: 43.5 / 33.9 / 36.7 ps, `clocks` PASS | closure-8, closure-8b, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | no miss at any corner (`electrical` passes); the routed ECO's BUFx4 on `place11096` routed with every signal net | closure-8 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-8 sign-off figures |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-6 | closure-2, closure-6 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 1.0%, RVT 1.5% of 44,343. Recovered: tile SLVT 0.1%, RVT 72.6% (SIGNOFF PASS); top SLVT 0.8%, RVT 77.3% (its sign-off fails on the closed top's two misses) | closure-6, `make vt-mix` |
-| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07966 to 0.03946 mW, with its SRAM and register-file models 2.39985 to 2.35965 mW; block (eight tiles and the top) 2.642 to 2.474 mW, Liberty state average | closure-6, `make leakage` |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-8 | closure-2, closure-8 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 0.9%, RVT 1.9% of 44,046. Recovered: tile SLVT 0.1%, RVT 72.6% (SIGNOFF PASS); top SLVT 0.8%, RVT 76.3% (its sign-off fails); trial closure-8b's recovered top SLVT 0.8%, RVT 75.8% (SIGNOFF PASS) | closure-8, `make vt-mix` |
+| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07801 to 0.03990 mW, with its SRAM and register-file models 2.39820 to 2.36009 mW; block (eight tiles and the top) 2.640 to 2.474 mW, Liberty state average | closure-8, `make leakage` |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-6 |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on 194 of 968 windows, 89,682 markers in the 18 rules that stock blocks break too not judged) | closure-6 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-6, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-6 sign-off |
+| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-8 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of windows, the markers in the rules that stock blocks break too not judged) | closure-8 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-8, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-8 sign-off |
 
 ## What is closed and what is open
 
@@ -48,24 +51,22 @@ GDS and its views, with SIGNOFF PASS closed and recovered; the top from synthesi
 own clock tree (a spine down the central channel, the registers balanced to the median arrival
 with a last round on the port registers, the output bank's gates clocked for `p_ready`),
 asynchronous reset inputs, a scan enable buffer tree, the M8 straps under the bumps, and a routed
-ECO by Vt swaps; in the top's sign-off of closure-6: clocks (port skew), hold at every corner in
-both modes, `p_ready` setup, IR drop, routing, LVS, DRC, die-area goals, power and the function
-checks; the scan shift
-and flat timing in shift mode; the leakage recovery as a stage of its own, which brings both
-levels inside the Vt mix; the hand-off views and notes (`doc/handoff.rst`).
+ECO by Vt swaps and a resized driver, with every signal net routed again; in the closed top's
+sign-off of closure-8: setup and hold at every corner in both modes, slew, capacitance and
+fanout, IR drop, routing, LVS, DRC, die-area goals, power and the function checks; flat timing of
+the closed levels in both modes at SS and FF; the scan shift; the leakage recovery as a stage of
+its own, which brings both levels inside the Vt mix; the hand-off views and notes
+(`doc/handoff.rst`).
 
-Open, each in `tb/pending` with its figure: the top's setup from `stat_ready` (-20.4 ps at SS,
-row `stat_ready_setup`), which the flow's hold margin on the inputs caused and commit `aa8187b`
-removes; the slew behind `place11096` (330.3 ps, row `slew_sized_driver`), for which the routed
-ECO chooses a BUFx4 but whose routing does not converge on the routed top (closure-6 and trial
-closure-7 read hundreds of router violations in the first passes, even for this one cell, cause not
-found), so the stage keeps the swaps alone; flat hold at FF, -0.5 ps into the output FIFO
-(`flat_timing`); the recovered top's sign-off (`vt_mix`); and the release. Trial closure-7 ran the
-top with `aa8187b` from closure-6's placement (`runs/closure-6.rst`): its sign-off met setup at
-every corner, but read hold -1.4 ps at FF on `p_ready` into the valid gate (`ready_valid_hold`),
-port skew 56.5 ps at SS (`port_skew`, where closure-6 read 49.7 ps on the same tree as built) and
-the same slew (328.6 ps). No clean `make signoff` has used `aa8187b`, and the design is not signed
-off.
+Open, each in `tb/pending` with its figure: the top's port skew (59.4 ps at SS in closure-8, row
+`port_skew`), on a register that the tree's round did not count since it is a port register only
+through a scan port; the recovered top's setup from `score_valid` (-31.9 ps at SS, -41.8 ps
+flat, rows `recovered_input_setup` and `flat_timing`); the recovered top's sign-off (`vt_mix`);
+and the release. Commits `3ab8e7b`, `a3c30aa` and `fe514cb` address the first two, and trial
+closure-8b (`runs/closure-8.rst`) ran the ECO's and the recovery's part of them on closure-8's
+routed top: port skew 43.5 ps, the recovered top SIGNOFF PASS. The tree's part (`a3c30aa`) has
+not run, and no clean `make signoff` has used these commits, so the design is not signed off and
+no `v1.0` tag exists.
 
 ## RTL freeze
 
@@ -132,7 +133,8 @@ Each `signoff` run records its figures (`--record`); the recovered configuration
 levels' names, so the locked limits apply, and add `[frozen]` against the closed layout. Every
 step runs, and the target fails at the end if any failed. The closed levels' own steps took
 about five hours from an empty build folder on the 15-core machine of closure-1; the whole run,
-recovery included, took 2 hours 53 minutes in closure-6.
+recovery included, took 2 hours 53 minutes in closure-6 and 3 hours in closure-8, whose routed
+ECO routes every signal net again (36 minutes).
 Tile utilization and the channels between tiles are held by the floorplan check of `make
 check`. The skew at the port registers is judged by the `clocks` check of `signoff` itself;
 `flow/common/clock_report.tcl` writes the tree's latency, spread, port skew, clock slew and
@@ -142,7 +144,9 @@ The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and
 route stage ends with an ECO on the routed, filled database (`flow/spadefish_smx/eco.tcl`) that
 fixes slew and hold misses by Vt swaps, and then routes, in a second session on a fresh read of
 the swapped database, the edits that swaps cannot make (`eco_edits.tcl`, `eco_route.tcl`: a larger
-driver, delay cells), keeping the swaps alone if that routing fails. The
+driver, delay cells), routing every signal net again from its guides and keeping the swaps alone
+if that routing fails. Its first round swaps the clock buffers of late port registers to a faster
+flavour (`eco_port_skew.tcl`). The
 leakage recovery by Vt swap (`flow/common/vt_recover.tcl`, `make tile-recover` and `make
 top-recover`, or `make recover` for both) is a stage of its own on the closed design
 (`runs/leakage-recovery.rst`). `make clock-images` draws both levels' routed clock trees into
