@@ -214,6 +214,9 @@ byte for byte equal), and the finish and recovery started again from the ECO's `
   flat-timing-recovered``, ``runs/reports/closure-8b_flat.txt``): closed func setup +21.5 ps at SS,
   hold +6.7 ps at FF; recovered func setup +10.1 ps at SS (closure-8: -41.8 ps), hold +6.7 ps at
   FF; shift hold +10.3 / +12.0 ps at FF, closed / recovered. Every figure passes.
-- The scan shift, Vt mix and leakage steps were not run on the trial; ``signoff run
-  signoff/spadefish_smx.recovered.toml --release`` was started on the trial's recovered top at
-  03:18 to see the release bars.
+- The scan shift, Vt mix and leakage steps were not run on the trial. ``signoff run
+  signoff/spadefish_smx.recovered.toml --release`` on the trial's recovered top (03:18 to 03:48,
+  ``runs/reports/closure-8b_release_trial.txt``) ended SIGNOFF PASS, 31 checks, with ``rebuilt``
+  not applicable: no committed view is listed under ``[[rebuilt]]`` yet, and the hand-off views
+  were not built on the trial. This shows the release bars on a trial layout; it is not the
+  release.
