@@ -16,7 +16,7 @@ include flow/spadefish_smx.mk
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -83,15 +83,16 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 # the recovered level's run comes last. Every step runs, and the target fails at the end if any
 # of them failed. The tile's sign-off, its recovery and the recovered tile's sign-off run beside
 # the top's flow, which needs only the closed tile's views; the closed top's sign-off runs beside
-# the top's recovery, and the project's checks of the closed levels beside the recovered top's
-# sign-off.
+# the top's recovery and the hand-off views, and the project's checks of the closed levels beside
+# the recovered top's sign-off. The hand-off views come before the recovered top's sign-off, which
+# compares the committed ones in handoff/ with them ([[rebuilt]]).
 SIGNOFF_STEPS = signoff-tile signoff-top
 CHECK_STEPS = flat-timing scan-shift vt-mix leakage
-AFTER_STEPS = flat-timing-recovered scan-shift-recovered vt-mix-recovered leakage-recovered handoff
+AFTER_STEPS = flat-timing-recovered scan-shift-recovered vt-mix-recovered leakage-recovered
 # The top's sign-off shares the machine with the top's recovery
 SIGNOFF_BESIDE_CORES = 11
 
-.PHONY: signoff $(SIGNOFF_STEPS) $(CHECK_STEPS) leakage-fault handoff handoff-commit
+.PHONY: signoff $(SIGNOFF_STEPS) $(CHECK_STEPS) leakage-fault handoff handoff-commit gds-summary gds-summary-fault
 
 signoff:
 	mkdir -p build/signoff
@@ -110,6 +111,7 @@ signoff:
 	( $(MAKE) --no-print-directory signoff-top SIGNOFF_TOP_CORES=$(SIGNOFF_BESIDE_CORES) > build/signoff/signoff-top.out 2>&1 \
 	    || echo signoff-top >> build/signoff/failed_steps ) & top_job=$$!; \
 	$(MAKE) --no-print-directory top-recover || failed="$$failed top-recover"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	wait $$top_job; \
 	cat build/signoff/signoff-top.out; \
 	( for step in $(CHECK_STEPS); do \
@@ -276,7 +278,21 @@ handoff: | $(TOP_VT_RESULTS)/6_final.odb
 	cp $(TOP_VT_RESULTS)/6_final.spef $(HANDOFF)/spadefish_smx.spef
 	cp flow/spadefish_smx/func.sdc $(HANDOFF)/spadefish_smx_func.sdc
 	cp flow/spadefish_smx/shift.sdc $(HANDOFF)/spadefish_smx_shift.sdc
+	$(MAKE) --no-print-directory gds-summary
 	ls -l $(HANDOFF)
+
+# The hand-off GDS by top cell, bounding box, placed macros and layers (scripts/gds_summary.py)
+gds-summary: | $(HANDOFF)/spadefish_smx.gds
+	klayout -b -r scripts/gds_summary.py -rd gds=$(HANDOFF)/spadefish_smx.gds -rd top=spadefish_smx \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $(HANDOFF)/spadefish_smx_gds.txt
+	cat $(HANDOFF)/spadefish_smx_gds.txt
+
+# The same script on a file that is no layout stream must fail, saying why
+gds-summary-fault:
+	if klayout -b -r scripts/gds_summary.py -rd gds=flow/spadefish_smx/func.sdc -rd top=spadefish_smx \
+	    > build/gds_summary_fault.txt 2>&1; then echo "the check passed a file that is no layout"; exit 1; fi
+	grep '^FAIL cannot read' build/gds_summary_fault.txt \
+	  | sed 's/^FAIL /on a file that is no layout the check failed: /'
 
 handoff-commit: | $(HANDOFF)/spadefish_smx.lef
 	cp $(HANDOFF)/spadefish_smx.lef $(HANDOFF)/spadefish_smx_slow.lib $(HANDOFF)/spadefish_smx_fast.lib handoff/
