@@ -295,4 +295,5 @@ gds-summary-fault:
 	  | sed 's/^FAIL /on a file that is no layout the check failed: /'
 
 handoff-commit: | $(HANDOFF)/spadefish_smx.lef
+	mkdir -p handoff
 	cp $(HANDOFF)/spadefish_smx.lef $(HANDOFF)/spadefish_smx_slow.lib $(HANDOFF)/spadefish_smx_fast.lib handoff/

@@ -21,8 +21,8 @@ spadefish_smx,exceptions,18
 spadefish_smx,hold_slack_ns,0.006653
 spadefish_smx,max_delays_ns,1.111
 spadefish_smx,period_ns,1.111
-spadefish_smx,power_mw,179.338
-spadefish_smx,setup_slack_ns,-0.031931
+spadefish_smx,power_mw,179.342
+spadefish_smx,setup_slack_ns,0.010795
 spadefish_smx,synth_cells,26914
 spadefish_smx,tile_cycles_x_lanes,2048
 spadefish_smx,timed_endpoints,42683

@@ -21,3 +21,13 @@ lib = { slow = "build/smx_tile/views_recovered/smx_tile_slow.lib", typical = "bu
 start = "build/spadefish_smx/results/asap7/spadefish_smx/base/6_final.odb"
 keep = ["logic", "placement", "pins", "outline"]
 reason = "leakage recovery swaps Vt flavours on the closed, routed top and changes nothing else"
+
+# The hand-off views committed in handoff/ (make handoff-commit) against the ones that make handoff
+# has just built from this layout
+[[rebuilt]]
+committed = "handoff/spadefish_smx.lef"
+built = "build/handoff/spadefish_smx.lef"
+
+[[rebuilt]]
+committed = "handoff/spadefish_smx_*.lib"
+built = "build/handoff/spadefish_smx_*.lib"

@@ -1,0 +1,14 @@
+# Committed hand-off views
+
+Generated files: do not edit. `make handoff` writes them into `build/handoff/` from the recovered
+top's routed database (`flow/common/routed_views.tcl`: one corner a session, from the functional
+constraints without port drivers), and `make handoff-commit` copies them here:
+
+- `spadefish_smx.lef`: abstract of the top (write_abstract_lef);
+- `spadefish_smx_slow.lib`, `spadefish_smx_fast.lib`: timing models at SS and FF
+  (write_timing_model).
+
+The recovered top's sign-off (`signoff/spadefish_smx.recovered.toml`, `[[rebuilt]]`) compares
+them with the ones just built. The run that wrote the committed copies is named in
+`runs/release-1.0.rst`. The GDS, netlist, SPEF and SDC are built by `make handoff` and are not
+committed; `runs/release-1.0.rst` records the GDS by top cell, bounding box and layers.
