@@ -256,6 +256,7 @@ the run that shows the result.
        Open again in closure-4, a clean ``make signoff`` of dc0b2bc: port skew 67.2 / 51.8 / 41.7 ps at SS / TT / FF routed (59.8 ps at SS at the tree), at ``u_p_output.p_row[0]_reg``, since the bank on ``p_ready`` aims 40 ps after the median while the limit counts from the mean, which lay 15 ps under the median, and the delay rounds had not settled (``runs/closure-4.rst``). The tree now ends with a round that holds the port registers within 42 ps of the mean at the tree: trial closure-5 read 41.4 / 27.4 / 31.5 ps at SS / FF / TT there and 45.1 / 34.5 / 38.1 ps routed, and a sign-off of its clocks group passed on that layout (``runs/closure-5.rst``); no clean ``make signoff`` has used it yet.
        Closed in closure-6, a clean ``make signoff`` of e7315e1 with the tree's round on the port registers (c4c814e): sign-off's ``clocks`` passes at both levels, closed and recovered; the flow's routed report reads port skew 49.7 / 40.7 / 43.5 ps at SS / FF / TT and an SS spread of 136.9 ps, with 9,682 hold buffers counted (``runs/closure-6.rst``). The spread stays over the 100 ps aim, since the macro pins are clocked 61 to 101 ps ahead of the mean at SS by plan and the rest was not separated.
        Open again in closure-8, a clean ``make signoff`` of 08e6856 with the port aim at 34 ps: port skew 59.4 ps at SS on one register, ``u_row_stats.capture_sums[175]_reg``, which is a port register only through a scan port; the tree's round left every scan port out and never saw it (33.9 ps at its end, 41.2 ps in the tree's report), and its routed leaf wire added about 30 ps. a3c30aa counts the chains' ends in the round, and 3ab8e7b adds a port skew round to the routed ECO that swaps the clock buffers of late port registers to a faster flavour (trial closure-8b in ``runs/closure-8.rst``); row ``port_skew``.
+       Closed in closure-9, a clean ``make signoff`` of fb7d9bf: the ECO's port skew round swapped ``clkbuf_leaf_13_u_row_stats.clock_capture`` and ``clkbuf_split_15`` to SLVT (56.7 to 40.9 ps on the extracted wires), and sign-off reads port skew 43.5 / 36.7 / 33.9 ps at SS / TT / FF and clock slew 51.1 ps; ``clocks`` passes at both levels, closed and recovered (``runs/closure-9.rst``). The tree's round with the chains' ends counted removed the same six delay buffers as closure-8's, so the tree is closure-8's; its SS spread, 83.3 ps routed, is under the 100 ps aim.
    * - C2
      - ``p_ready`` misses setup into the output bank's clock gates.
      - -51.3 ps at SS in the top's run (8 endpoints), -83.0 ps in flat timing: the gates were
@@ -268,6 +269,7 @@ the run that shows the result.
        Met in closure-4, a clean run: setup +25.0 ps at SS after the ECO in the flow's view and met in the sign-off; flat timing +23.4 ps at SS. The same run read hold -1.6 ps at FF on ``p_ready`` into the meta gate's enable, which stood 101 ps after the input's reference pin (row ``ready_meta_hold``), the late gate of C1's port skew.
        Met in closure-6, a clean run: no ``p_ready`` path among the sign-off's misses, and no hold miss on it at any corner. The one setup miss of that run is ``stat_ready`` into a skid gate of the row statistics, -20.4 ps at SS (-19.5 ps flat), through two delay cells that the flow's hold margin on the inputs had added; aa8187b leaves ``stat_ready`` out of that margin (row ``stat_ready_setup``).
        Met in closure-8, a clean run with aa8187b and 08e6856: setup +21.5 ps at SS in the closed top's sign-off and in flat timing, hold met at every corner, ``p_ready`` and ``stat_ready`` among no misses. The recovered top misses setup -31.9 ps at SS from ``score_valid`` through cells that the recovery swapped to RVT (row ``recovered_input_setup``); fe514cb keeps those paths' flavours.
+       Met in closure-9, a clean run of fb7d9bf: setup +21.5 ps at SS closed and +10.8 ps recovered in the top's sign-off, +21.5 and +10.1 ps in flat timing; no ``p_ready``, ``score_valid`` or ``stat_ready`` path is among the worst.
    * - C3
      - ``rst_n`` is timed as an input synchronous to ``clk``.
      - Its 555.5 ps input delay and the crossing bound left its path into
@@ -299,6 +301,7 @@ the run that shows the result.
        In closure-4, a clean run with the derate: the ECO took 3 minutes (8 slew, 561 hold swaps), the top's sign-off reads no hold miss from the tiles' outputs, and flat timing reads hold -0.1 ps at FF in func (-10.0 ps in closure-2) and -2.1 / -2.3 ps at FF / SS in shift, whose endpoints were not read. One sign-off hold miss stays, -1.6 ps on ``p_ready`` (C2), and one slew miss, 328.8 ps at SS on ``_35656_/D`` behind a BUFx2 already SLVT, which a flavour swap cannot fix (row ``slew_sized_driver``).
        In closure-6 the stage runs in two sessions (e7315e1): ``eco.tcl`` swaps flavours (5 for slew, 549 for hold) and chooses on the extracted wires the edits that swaps cannot make, a BUFx4 for ``place11096`` and 74 delay cells; ``eco_route.tcl`` makes them on a fresh read and routes the 109 nets they touch. That routing read 581 and 496 violations in two passes and stopped in the third on DRT-1231 on an untouched net, so the stage kept the swaps alone; the top's sign-off then read no hold miss at any corner and the same slew (330.3 ps). aa8187b routes again after such a stop with that net's wires destroyed, as 'signoff help closing' says, and gives delay cells only to the flow's hold misses; row ``slew_sized_driver`` stays open until a run routes the edits.
        Closed in closure-8, a clean run of 08e6856, whose ECO routes every signal net again from its guides: 45,934 nets routed to 0 violations in 36 minutes, the BUFx4 on ``place11096`` in the layout, sign-off's ``electrical`` passes, and hold and setup are met at every corner in both modes in the top's sign-off and in flat timing (hold +6.7 ps at FF).
+       Still closed in closure-9: 0 router violations after routing 45,934 nets again, hold met at every corner in both modes at both levels, closed and recovered, and in flat timing (+6.7 ps at FF in func).
    * - C6
      - The top's static IR drop at the register files is over its limit.
      - VDD 4.60% and VSS 4.73% against 2.7%.
@@ -320,3 +323,4 @@ the run that shows the result.
        and are not part of ``make signoff``.
      - Closed: closure-1 ran no recovery; trial vt-tile-2 ran it on closure-1's tile.
        The recovered levels are finished in a flow variant of their own and signed off under the levels' names against the closed layouts (``[frozen]``); ``make signoff`` now runs closure and recovery in one pass. Trial vt-tile-3: the recovered tile SIGNOFF PASS, also with ``--release``; trial vt-top-5 ran the top's recovery and every recovered step on closure-2's top, which is not closed (``runs/leakage-recovery.rst``).
+       In closure-9 both recovered levels end SIGNOFF PASS under the levels' names, with ``frozen`` passing (0 cells moved, 14,201 and 32,582 resized), and ``--release`` passes on both (``runs/release-1.0.rst``).

@@ -12,15 +12,13 @@ lists the runs and their commits.
 Status
 ======
 
-No release has been made: there is no ``v1.0`` tag, and ``signoff run --release`` has not passed
-at the top. The closed tile is signed off (SIGNOFF PASS, run closure-1, and again in the run of
-``make signoff`` that ``runs/runs.rst`` lists last, closure-8), and so is the recovered tile
-(closure-4, closure-6 and closure-8, and trial vt-tile-3 with ``--release`` PASS, on a build whose tile is the
-same, byte for byte, as that of every clean run since closure-1). The top is not signed off, closed
-or recovered; what stands open is in "Open items" below. The figures below come from run
-closure-8, whose closed top fails its sign-off on port skew alone (59.4 ps at SS against 55.5
-ps) and whose recovered top also on setup from ``score_valid``; trial closure-8b, with the fixes
-on closure-8's routed top, signed off its recovered top (not a clean run).
+Release 1.0 (tag ``v1.0``, ``runs/release-1.0.rst``). Both levels are signed off, closed and after
+leakage recovery, from one ``make signoff`` in a clean checkout of commit fb7d9bf into an empty
+build folder (run closure-9, ``runs/closure-9.rst``): SIGNOFF PASS at ``smx_tile`` and
+``spadefish_smx``, in ``func`` and ``shift`` at SS, TT and FF, with flat timing and the scan shift
+passing on the closed and the recovered netlists. ``signoff run --release`` passed on both
+recovered levels of that build, and ``[[rebuilt]]`` found the committed LEF and Liberty equal to
+the ones built. Every figure below comes from closure-9 unless it names another run.
 
 What is delivered
 =================
@@ -35,8 +33,10 @@ flow variant ``recovered``) into ``build/handoff``:
    * - File
      - Content
    * - ``spadefish_smx.gds``
-     - the full layout, with the recovered tile's GDS merged into each ``smx_tile`` instance and the
-       SRAM macros as the kit's cells
+     - the full layout, top cell ``spadefish_smx``, 218.7 x 437.4 um from (0, 0), with the
+       recovered tile's GDS merged into each ``smx_tile`` instance; the sixteen
+       ``fakeram_256x128`` and two ``fakeregfile_128x64`` are empty cells (the kit ships only
+       stubs of them), to be replaced by the memories' own layout
    * - ``spadefish_smx.lef``
      - abstract: signal pins, supply pins and routing obstructions on M1 to M7; the supplies on M8
        and M9
@@ -51,9 +51,11 @@ flow variant ``recovered``) into ``build/handoff``:
    * - ``spadefish_smx_func.sdc``, ``spadefish_smx_shift.sdc``
      - the constraints of both modes, as sign-off reads them
 
-The LEF and the two Liberty views are also committed in ``handoff/`` (``make handoff-commit`` copies
-them there after a release run), and the recovered top's sign-off compares the committed files with
-the ones just built (``[[rebuilt]]``).
+The LEF and the two Liberty views are also committed in ``handoff/`` (``make handoff-commit`` copied
+them there from closure-9's build), and the recovered top's sign-off compares the committed files
+with the ones just built (``[[rebuilt]]``). ``make gds-summary`` writes the GDS's top cell,
+bounding box, placed macros and layers into ``build/handoff/spadefish_smx_gds.txt``; the release
+record lists closure-9's.
 
 How it is rebuilt
 =================
@@ -69,9 +71,9 @@ Icarus Verilog, KLayout, Python 3 with NumPy, and the machine's ``signoff`` comm
    ``build/smx_tile/views_recovered``) and the recovered tile's sign-off;
 3. the top from synthesis to GDS on the closed tile's views, with its routed ECO;
 4. the closed top's sign-off, beside the top's recovery (``make top-recover``, on the recovered
-   tile's views);
-5. the recovered top's sign-off, flat timing, the scan shift, the Vt mix and the TT leakage of both
-   the closed and the recovered levels, and the hand-off views.
+   tile's views) and the hand-off views;
+5. the recovered top's sign-off, with the committed views compared, then flat timing, the scan
+   shift, the Vt mix and the TT leakage of both the closed and the recovered levels.
 
 The closed levels are signed off with ``signoff/smx_tile.toml`` and ``signoff/spadefish_smx.toml``,
 the recovered ones with ``signoff/*.recovered.toml``, which keep the levels' names, so that the
@@ -140,10 +142,12 @@ time the ports from the clock pin, with the macro's insertion delay included.
      - either
      - 50% of 10 ns
 
-The port registers of ``clk`` arrive at 513.8 ps at SS, 399.7 ps at TT and 334.9 ps at FF after
-the ``clk`` pin (their mean, the flow's clock report of run closure-2), so a budget that counts
-from the clock pin is that much shorter for an input and longer for an output. The ``reg_clk``
-port registers arrive at 61.4 ps at SS.
+The port registers of ``clk`` arrive at 496.3 ps at SS, 383.8 ps at TT and 320.2 ps at FF after
+the ``clk`` pin (their mean in the recovered top's sign-off), so a budget that counts from the
+clock pin is that much shorter for an input and longer for an output. Their port skew is at most
+43.5 ps at SS (36.7 at TT, 33.9 at FF) against sign-off's 55.5 ps, so an input whose budget counts
+from the mean loses no more than that at its latest register. The ``reg_clk`` port registers
+arrive at 60.7 ps at SS, 44.4 ps at TT and 35.2 ps at FF.
 
 Scan
 ====
@@ -171,19 +175,21 @@ register-file macros and the tiles (at the top) are not cells of the level.
      - recovered
      - requirement
    * - ``smx_tile``, 19,679 cells
-     - SLVT 0.2%, LVT 99.4%, RVT 0.5% (closure-8)
-     - SLVT 0.1%, LVT 27.2%, RVT 72.6% (closure-8)
+     - SLVT 0.2%, LVT 99.4%, RVT 0.5%
+     - SLVT 0.1%, LVT 27.2%, RVT 72.6%
      - SLVT at most 32%, RVT at least 30%
    * - ``spadefish_smx``, 44,046 cells
-     - SLVT 0.9%, LVT 97.2%, RVT 1.9% (closure-8)
-     - SLVT 0.8%, LVT 22.9%, RVT 76.3% (closure-8)
+     - SLVT 0.9%, LVT 97.2%, RVT 1.9%
+     - SLVT 0.8%, LVT 23.4%, RVT 75.8%
      - SLVT at most 32%, RVT at least 30%
 
 The recovery stops where a swap would cost more SS setup slack than a cell has above 10 ps, and
 never swaps the clock cells, XOR, XNOR and half adders (whose RVT fast views lack arcs), the
 running-sum loop and the max broadcast in the tile, the max merge loop, the broadcast to the
 tiles, the ``p_ready`` path and, from fe514cb, the paths of the score port's control inputs and
-of ``stat_ready`` at the top (``runs/leakage-recovery.rst``, ``runs/closure-8.rst``).
+of ``stat_ready`` at the top (``runs/leakage-recovery.rst``, ``runs/closure-9.rst``). In
+closure-9 it stopped where 734 of the tile's cells and 348 of the top's had SS slack under their
+loss plus that margin.
 
 TT leakage
 ==========
@@ -199,17 +205,20 @@ own cells and the macros.
      - closed
      - recovered
    * - one ``smx_tile``
-     - 0.0303 mW (closure-8)
-     - 0.0143 mW (closure-8)
+     - 0.0303 mW
+     - 0.0143 mW
+   * - eight ``smx_tile``
+     - 0.2421 mW
+     - 0.1144 mW
    * - the top's own cells
-     - 0.0780 mW (closure-8)
-     - 0.0399 mW (closure-8)
+     - 0.0782 mW
+     - 0.0403 mW
    * - sixteen ``fakeram_256x128`` and two ``fakeregfile_128x64`` (models, typical only)
      - 2.3202 mW
      - 2.3202 mW
    * - the block
      - 2.640 mW
-     - 2.474 mW
+     - 2.475 mW
 
 The SRAM and register-file models hold 94% of the block's leakage after recovery and have no other
 flavour.
@@ -217,33 +226,32 @@ flavour.
 Power and IR drop
 =================
 
-On the random-score workload at TT (sign-off's ``power`` check), the closed top of closure-8
-draws 180.5 mW (179.3 mW recovered), and one recovered tile 2.84 mW (2.92 mW closed). The
+On the random-score workload at TT (sign-off's ``power`` check), the closed top draws 180.5 mW
+(179.3 mW recovered), of which 158 mW are the SRAM and register-file models, and one recovered
+tile 2.84 mW (2.92 mW closed). The
 static drop is taken from the bump model of the Specification (section "Bump model"): each rail
 fed where its bumps land on M9, a bump every 43.2 um along rows 50 um apart per rail, 16 um pads.
-The top's worst drop is 2.12% (VDD, at the register files; limit 2.7%), the tile's 0.084% (limit
-0.3%), in closure-2 and in the recovered trials alike; sign-off's ``ir`` check passes at both
-levels in closure-8.
+Sign-off's ``ir`` check reads 2.19% at the recovered top's worst rail (VSS; 2.20% closed) and
+2.12% on VDD, at ``u_row_stats.g_bank[0]``'s register file, against 2.7%, and 0.084% in the tile
+against 0.3%. ``doc/images/spadefish_smx_ir.png`` is the recovered top's VDD map, and
+``runs/reports/closure-9_ir_trace_VDD.txt`` traces its worst drop layer by layer, from the bump
+on M9 to the register file's M4 pins (M7 and M8 take 8.0 of its 15.5 mV).
 
 Open items
 ==========
 
-Each is on the pending list (``tb/pending``) with its figure, or in the run records.
+Each is on the pending list (``tb/pending``) with its reason, or in the run records.
 
-- The top is not yet signed off in a run from a clean checkout: see the README and the last
-  ``make signoff`` run in ``runs/runs.rst``.
 - Hold from the tiles' outputs into the top's registers at FF reads worse in flat timing than
   with the tile's Liberty view (closure-2's top: -10.0 ps flat, -0.6 ps with the view). The flow
-  gives the tiles' arcs 6% more early derate to cover it; in run closure-8 flat hold at FF reads
-  +6.7 ps in func and +10.3 ps in shift.
-- Run closure-8's top fails its sign-off on port skew: 59.4 ps at SS against 55.5 ps at
-  ``u_row_stats.capture_sums[175]_reg``, closed and recovered, so a port budget counted from the
-  mean arrival is short by up to 3.9 ps at that register's port. Its recovered top also misses
-  setup from ``score_valid`` (-31.9 ps at SS into ``u_score_input.g_slice[7]``'s gate enable), so
-  the score port's 500 ps budget is not met on the recovered design of that run. Setup, hold and
-  slew pass on the closed top. Trial closure-8b's fixes closed both on closure-8's routed top;
-  no clean run has used them yet.
+  gives the tiles' arcs 6% more early derate to cover it; in closure-9 flat hold at FF reads
+  +6.7 ps in func and +10.3 ps in shift (recovered +6.7 and +12.0 ps), and flat timing is the
+  check of the paths across the tile pins (row ``tile_clock_wire``).
 - The SRAM and register-file timing and power rest on typical views only, with twice the OCV
-  derate.
+  derate; their cells in the GDS are empty, and sign-off's LVS and DRC take them as their LEF
+  pins.
+- Sign-off's DRC of the top runs on a sample of 194 of the die's 968 windows; 89,061 markers in
+  18 rules that stock blocks break too are not judged.
 - No ATPG patterns; the chains are flushed in simulation only.
-
+- The function benches drive no scan shift and run two-state, and three mutants survive where no
+  input can reach them (``tb/pending``).

@@ -383,6 +383,18 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0 router violations; the ECO routed every signal net (45,934)
      - port skew 59.4 ps at SS at ``u_row_stats.capture_sums[175]_reg``; no slew miss;
        recovered RVT 72.6% (tile), 76.3% (top)
+   * - closure-9 (clean run)
+     - both
+     - SIGNOFF PASS at both levels, closed and recovered; flat timing, scan shift, Vt mix,
+       leakage and hand-off views pass; ``--release`` passes on both recovered levels
+       (release-1.0)
+     - tile +54.1, recovered +10.2; top +21.5, recovered +10.8 (sign-off, SS)
+     - 0
+     - tile +8.4, recovered +8.6; top +6.7 closed and recovered (sign-off, FF); flat +6.7 (func,
+       FF)
+     - 0
+     - 0 router violations; the ECO routed every signal net (45,934)
+     - port skew 43.5 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
 
 Records
 =======
@@ -397,6 +409,10 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``release-1.0.rst``: release 1.0, the ``--release`` runs of both recovered levels on run
+  closure-9's build, the committed hand-off views and the GDS's summary.
+- ``closure-9.rst``: run closure-9, a clean ``make signoff`` of fb7d9bf that signed off both
+  levels, closed and recovered, with flat timing, the scan shift, the Vt mix and leakage passing.
 - ``closure-8.rst``: run closure-8, a clean ``make signoff`` of 08e6856 that signed off the tile,
   closed and recovered, met setup, hold and slew in the top's sign-off and in flat timing, and
   failed the top on port skew alone (recovered: also setup from ``score_valid``); with trial
@@ -421,7 +437,8 @@ Records
   checkout, with the changes since signoff-1 and what they gained.
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
-- ``reports/``: excerpts of run closure-2's clock and timing reports (the tile's from closure-1) at both levels, its sign-off
-  verdict lines and the project's own checks, written by ``scripts/report_excerpts.sh``, and the
+- ``reports/``: excerpts of the last clean run's clock and timing reports at both levels (run
+  closure-9, each file's first line naming its run), its sign-off verdict lines and the project's
+  own checks, written by ``scripts/report_excerpts.sh``, and the
   verdict lines of signoff-1's rerun; each file's first line names the report and run it comes
   from.

@@ -155,5 +155,8 @@ VDD from the feed point at (7.760, 219.351) to ``u_row_stats.g_bank[0].u_ram.u_r
     M4        1.09         0.16    15.47         2        3.4     0.11
     traced 15.47 mV (2.21%); the ir check gives 14.91 mV at u_row_stats.g_bank[0].u_ram.u_ram and 14.91 mV at worst
 
-``doc/images/spadefish_smx_ir.png`` is the IR map of closure-2's VDD rail (2.12% at worst; closure-1 read 2.13%), written by
-``openroad -python -exit scripts/ir_trace.py build/signoff/spadefish_smx/ir VDD``.
+The IR map of closure-2's VDD rail (2.12% at worst; closure-1 read 2.13%) was written by
+``openroad -python -exit scripts/ir_trace.py build/signoff/spadefish_smx/ir VDD``. Since run
+closure-9, ``doc/images/spadefish_smx_ir.png`` is that run's recovered top's VDD map, written the
+same way from ``build/signoff/spadefish_smx.recovered/ir`` (2.12% on VDD, traced 15.48 mV in
+``runs/reports/closure-9_ir_trace_VDD.txt``).

@@ -12,61 +12,62 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-8 (`runs/closure-8.rst`), one `make signoff` from a clean checkout
-of commit `08e6856` into an empty build folder, where the row names it; other rows name their run.
-closure-8 signed off the tile, closed and recovered (SIGNOFF PASS). The closed top passed every
-check of its sign-off but `clocks`: port skew 59.4 ps at SS against 55.5 ps, on one register.
-The recovered top failed the same check and setup from `score_valid` (-31.9 ps at SS). Trial
-closure-8b ran the fixes of commit `fe514cb` on closure-8's routed top (the ECO's port skew round
-and the recovery's kept input paths): its recovered top ended SIGNOFF PASS and its closed top
-passed every check but `record`. It is a trial, not a clean run, so the design is not signed
-off. The layout pictures and report excerpts in `runs/reports/` come from closure-8; the
-clock-tree pictures and the IR map are closure-2's.
+Figures come from run closure-9 (`runs/closure-9.rst`), one `make signoff` from a clean checkout
+of commit `fb7d9bf` into an empty build folder, and from the release runs on its build
+(`runs/release-1.0.rst`); where a row names another run, its figure comes from that run. In
+closure-9 both levels end SIGNOFF PASS, closed and after leakage recovery, in `func` and `shift`
+at every corner, and every step of `make signoff` passed; `signoff run --release` passed on the
+recovered levels of that build. The release commit, tagged `v1.0`, adds to `fb7d9bf` only records,
+the committed hand-off views, the GDS summary script and the run order that builds the views
+before the recovered top's sign-off compares them; nothing under `rtl/` or `flow/` changed. The layout pictures, the top's
+clock-tree picture, the IR map and the report excerpts in `runs/reports/` come from closure-9;
+the top's picture above is the recovered top's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS and FF, 5% OCV, 35/8 ps uncertainty | setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; SIGNOFF PASS; recovered SIGNOFF PASS | closure-8 |
-| clock, top | as above, both modes | setup +21.5 ps (SS), hold +6.7 ps (FF), +14.4 ps (TT), +23.5 ps (SS), TNS 0, both modes; SIGNOFF FAIL on `clocks` alone. Recovered: setup -31.9 ps at SS from `score_valid`, 7 endpoints (trial closure-8b: +10.8 ps, SIGNOFF PASS) | closure-8, closure-8b |
-| flat timing, both levels | as above | closed: func setup +21.5 ps (SS), hold +6.7 ps (FF); shift hold +10.3 ps (FF), +26.2 ps (SS); recovered: func setup -41.8 ps (SS), hold +6.7 ps (FF) | closure-8, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 59.4 ps (SS), 39.4 ps (FF), 46.5 ps (TT) at `u_row_stats.capture_sums[175]_reg`; clock slew passes; trial closure-8b: 43.5 / 33.9 / 36.7 ps, `clocks` PASS | closure-8, closure-8b, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | no miss at any corner (`electrical` passes); the routed ECO's BUFx4 on `place11096` routed with every signal net | closure-8 |
-| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-8 sign-off figures |
+| clock, tile | 1111 ps at SS, hold at SS, TT and FF, 5% OCV, 35/8 ps uncertainty | closed: setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; recovered: setup +10.2 ps (SS), hold +8.6 ps (FF); SIGNOFF PASS closed and recovered | closure-9 |
+| clock, top | as above, both modes | closed: setup +21.5 ps (SS), hold +6.7 ps (FF), +14.4 ps (TT), +23.5 ps (SS); recovered: setup +10.8 ps (SS), hold +6.7 ps (FF); TNS 0; SIGNOFF PASS closed and recovered | closure-9 |
+| flat timing, both levels | as above | closed: func setup +21.5 ps (SS), hold +6.7 ps (FF); shift hold +10.3 ps (FF); recovered: func setup +10.1 ps (SS), hold +6.7 ps (FF); shift hold +12.0 ps (FF) | closure-9, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 43.5 ps (SS), 36.7 ps (TT), 33.9 ps (FF) at `u_row_stats.capture_sums[175]_reg`; clock slew 51.1 ps; the tile 25.0 ps and 15.5 ps | closure-9, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | no miss at any corner (`electrical` passes at both levels) | closure-9 |
+| throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-9 sign-off figures |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084% (closure-1); top 2.12%, at the register files (closure-2); sign-off `ir` passes in closure-8 | closure-2, closure-8 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 0.9%, RVT 1.9% of 44,046. Recovered: tile SLVT 0.1%, RVT 72.6% (SIGNOFF PASS); top SLVT 0.8%, RVT 76.3% (its sign-off fails); trial closure-8b's recovered top SLVT 0.8%, RVT 75.8% (SIGNOFF PASS) | closure-8, `make vt-mix` |
-| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07801 to 0.03990 mW, with its SRAM and register-file models 2.39820 to 2.36009 mW; block (eight tiles and the top) 2.640 to 2.474 mW, Liberty state average | closure-8, `make leakage` |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 2.20% closed, 2.19% recovered (worst rail, VSS; VDD 2.12% at the register files) | closure-9 |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 0.9%, RVT 1.9% of 44,046. Recovered: tile SLVT 0.1%, RVT 72.6%; top SLVT 0.8%, RVT 75.8% | closure-9, `make vt-mix` |
+| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07816 to 0.04027 mW, with its SRAM and register-file models 2.39835 to 2.36047 mW; block (eight tiles and the top) 2.640 to 2.475 mW, Liberty state average | closure-9, `make leakage` |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
-| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-8 |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of windows, the markers in the rules that stock blocks break too not judged) | closure-8 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-8, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-8 sign-off |
+| outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-9 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of 194 of 968 windows, the markers in the rules that stock blocks break too not judged) | closure-9 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-9, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage (top: mutants 96.7%, control 90.0%, lines 100%, branches 99.5%) | closure-9 sign-off |
+| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3) on the recovered top with `--release` | release-1.0 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
-levels at full size, frozen; the testbenches, mutants and coverage; the tile from synthesis to
-GDS and its views, with SIGNOFF PASS closed and recovered; the top from synthesis to GDS with its
-own clock tree (a spine down the central channel, the registers balanced to the median arrival
-with a last round on the port registers, the output bank's gates clocked for `p_ready`),
-asynchronous reset inputs, a scan enable buffer tree, the M8 straps under the bumps, and a routed
-ECO by Vt swaps and a resized driver, with every signal net routed again; in the closed top's
-sign-off of closure-8: setup and hold at every corner in both modes, slew, capacitance and
-fanout, IR drop, routing, LVS, DRC, die-area goals, power and the function checks; flat timing of
-the closed levels in both modes at SS and FF; the scan shift; the leakage recovery as a stage of
-its own, which brings both levels inside the Vt mix; the hand-off views and notes
-(`doc/handoff.rst`).
+levels at full size, frozen; the testbenches, mutants and coverage; both levels from synthesis to
+GDS with SIGNOFF PASS, closed and after leakage recovery, from one `make signoff` in a clean
+checkout (closure-9): setup and hold at every corner in both modes, the clocks (port skew and
+clock slew), slew, capacitance and fanout, IR drop, routing, LVS, DRC, die-area goals, power and
+the function checks; the top's own clock tree (a spine down the central channel, the registers
+balanced to the median arrival with a last round on the port registers, the output bank's gates
+clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps under
+the bumps, and a routed ECO by Vt swaps and a resized driver, with every signal net routed again;
+flat timing of the closed and the recovered levels in both modes at SS and FF; the scan shift;
+the leakage recovery as a stage of its own, which brings both levels inside the Vt mix; the
+hand-off views, with the LEF and Liberty committed in `handoff/` and compared by `[[rebuilt]]`;
+the hand-off notes (`doc/handoff.rst`); `signoff run --release` on both recovered levels; the
+release `v1.0` (`runs/release-1.0.rst`).
 
-Open, each in `tb/pending` with its figure: the top's port skew (59.4 ps at SS in closure-8, row
-`port_skew`), on a register that the tree's round did not count since it is a port register only
-through a scan port; the recovered top's setup from `score_valid` (-31.9 ps at SS, -41.8 ps
-flat, rows `recovered_input_setup` and `flat_timing`); the recovered top's sign-off (`vt_mix`);
-and the release. Commits `3ab8e7b`, `a3c30aa` and `fe514cb` address the first two, and trial
-closure-8b (`runs/closure-8.rst`) ran the ECO's and the recovery's part of them on closure-8's
-routed top: port skew 43.5 ps, the recovered top SIGNOFF PASS. The tree's part (`a3c30aa`) has
-not run, and no clean `make signoff` has used these commits, so the design is not signed off and
-no `v1.0` tag exists.
+Open, each in `tb/pending` with its reason: test gaps of the benches (no scan shift in the
+function benches, two-state simulation, same-edge cases that the design cannot arrange, and
+three mutants that no input can reach), the tiles' clock-pin wire that the tile's view cannot
+follow (`tile_clock_wire`, covered by flat timing), and one ECO summary reading (`eco_summary_line`).
+The SRAM and register-file timing and power rest on typical views only (sign-off's notes), and
+the GDS holds them as empty cells, since the kit ships only stubs of them. Sign-off's DRC of the
+top runs on a sample of its windows. No ATPG patterns are delivered.
 
 ## RTL freeze
 
@@ -92,7 +93,8 @@ in `runs/`.
 | `tests/` | vector generator and vectors (`tests/cases/`), the four-state reset check (`tests/reset_x/`), the scan shift simulation (`tests/scan/`) |
 | `flow/` | synthesis, constraints by mode, floorplan, pins, power grid, scan, placement, clock tree and routing hooks per level |
 | `signoff/` | sign-off configuration per level and the locked limits |
-| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, Vt mix, TT leakage, bump model |
+| `scripts/` | the project's own checks: floorplan and scan targets, flat timing, Vt mix, TT leakage, bump model, IR trace, GDS summary |
+| `handoff/` | the committed hand-off LEF and SS/FF Liberty (generated by `make handoff`, copied by `make handoff-commit`) |
 | `runs/` | table of runs, a record of each run that decided something, `signoff.csv` |
 
 ## Tools
@@ -107,13 +109,14 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs the model test, the four-state reset simulation (and its planted fault, which must
+It runs the model test, the four-state reset simulation and the counter-wrap run (each with its
+planted fault, which must fail), the GDS summary script on a file that is no layout (which must
 fail), `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow
 through global placement with its gates, `signoff run --early` on both levels, and the floorplan
 and scan check (and the same check on a bad settings file, which must fail).
 
 `make signoff` rebuilds both levels from synthesis to GDS and signs them off, closed and then
-recovered, in one run from an empty build folder:
+recovered, in one run from an empty build folder (2 hours 56 minutes in closure-9):
 
 1. the tile from synthesis to GDS and its views;
 2. beside the top's flow: the tile's `signoff` run, its leakage recovery (`make tile-recover`: Vt
@@ -121,13 +124,17 @@ recovered, in one run from an empty build folder:
    recovered tile's `signoff` run (`signoff/smx_tile.recovered.toml`);
 3. the top from synthesis to GDS on the closed tile's views, with its routed ECO;
 4. the closed top's `signoff` run, beside the top's recovery on the recovered tile's views (`make
-   top-recover`);
-5. the recovered top's `signoff` run (`signoff/spadefish_smx.recovered.toml`), then the project's
-   own checks on both the closed and the recovered levels: flat timing in both modes at SS and
-   FF (`flat-timing`, `flat-timing-recovered`), the scan shift through every chain
+   top-recover`) and the hand-off views of the recovered top (`handoff`: GDS, LEF, SS and FF
+   Liberty, netlist, SPEF and SDC in `build/handoff`, and the GDS summary `make gds-summary`);
+5. the recovered top's `signoff` run (`signoff/spadefish_smx.recovered.toml`), which also compares
+   the committed LEF and Liberty in `handoff/` with the ones just built (`[[rebuilt]]`), then the
+   project's own checks on both the closed and the recovered levels: flat timing in both modes at
+   SS and FF (`flat-timing`, `flat-timing-recovered`), the scan shift through every chain
    (`scan-shift`, `scan-shift-recovered`), the Vt mix (`vt-mix`, `vt-mix-recovered`) and TT
-   leakage (`leakage`, `leakage-recovered`), and the hand-off views of the recovered top
-   (`handoff`: GDS, LEF, SS and FF Liberty, netlist, SPEF and SDC in `build/handoff`).
+   leakage (`leakage`, `leakage-recovered`).
+
+After a release run, `make handoff-commit` copies the LEF and Liberty into `handoff/`, and
+`signoff run signoff/NAME.recovered.toml --release` judges each level's release bars.
 
 Each `signoff` run records its figures (`--record`); the recovered configurations keep the
 levels' names, so the locked limits apply, and add `[frozen]` against the closed layout. Every
