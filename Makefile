@@ -92,7 +92,7 @@ AFTER_STEPS = flat-timing-recovered scan-shift-recovered vt-mix-recovered leakag
 # The top's sign-off shares the machine with the top's recovery
 SIGNOFF_BESIDE_CORES = 11
 
-.PHONY: signoff $(SIGNOFF_STEPS) $(CHECK_STEPS) leakage-fault handoff handoff-commit gds-summary gds-summary-fault
+.PHONY: signoff $(SIGNOFF_STEPS) $(CHECK_STEPS) vt-mix-fault leakage-fault handoff handoff-commit gds-summary gds-summary-fault
 
 signoff:
 	mkdir -p build/signoff
@@ -189,6 +189,13 @@ endef
 
 vt-mix:
 	$(call vt_mix,$(TILE_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.odb,0)
+	$(MAKE) --no-print-directory vt-mix-fault
+
+# The closed tile judged against the mix must fail: its RVT share is far under 30%
+vt-mix-fault: | $(TILE_RESULTS)/6_final.odb
+	! VT_JUDGE=1 VT_LEVEL=smx_tile VT_ODB=$(TILE_RESULTS)/6_final.odb \
+	  openroad -exit -no_init -no_splash scripts/vt_mix.tcl \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/judged before recovery the Vt mix gave \1 passes and \2 failures/'
 
 # TT leakage of each level; the top counts the SRAM models and the tile's typical view.
 # The fault run hands the script a database that does not exist, which must fail.

@@ -24,6 +24,9 @@ fb7d9bf (``git diff fb7d9bf v1.0 -- rtl flow`` is empty). The later commits add:
   before the recovered top's sign-off, so that its ``[[rebuilt]]`` check has the built views to
   compare; closure-9 built them at the end, after that sign-off. The steps and their inputs are
   the same;
+- ``make vt-mix-fault``, which ``make vt-mix`` now runs after its report: the closed tile judged
+  against the mix must fail. Run once on closure-9's build: RVT 0.5% of cells, below 30%, and the
+  check gave 1 pass and 1 failure, as it must;
 - the records, the README, the hand-off notes, ``tb/pending`` and the pictures.
 
 A ``make signoff`` of the release commit itself has not been run; the views that it builds were

@@ -130,7 +130,8 @@ recovered, in one run from an empty build folder (2 hours 56 minutes in closure-
    the committed LEF and Liberty in `handoff/` with the ones just built (`[[rebuilt]]`), then the
    project's own checks on both the closed and the recovered levels: flat timing in both modes at
    SS and FF (`flat-timing`, `flat-timing-recovered`), the scan shift through every chain
-   (`scan-shift`, `scan-shift-recovered`), the Vt mix (`vt-mix`, `vt-mix-recovered`) and TT
+   (`scan-shift`, `scan-shift-recovered`), the Vt mix (`vt-mix`, `vt-mix-recovered`; the closed
+   tile judged against the mix must fail) and TT
    leakage (`leakage`, `leakage-recovered`).
 
 After a release run, `make handoff-commit` copies the LEF and Liberty into `handoff/`, and
