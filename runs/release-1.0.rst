@@ -29,8 +29,10 @@ fb7d9bf (``git diff fb7d9bf v1.0 -- rtl flow`` is empty). The later commits add:
   check gave 1 pass and 1 failure, as it must;
 - the records, the README, the hand-off notes, ``tb/pending`` and the pictures.
 
-A ``make signoff`` of the release commit itself has not been run; the views that it builds were
-compared only as closure-9 built them. That the flow repeats at its fixed thread counts is shown
+A ``make signoff`` of the release commit itself has not been run. Its ``make handoff`` was run
+again (07:51, commit fde3492, in closure-9's build) on closure-9's recovered top: the LEF and
+both Liberty views it wrote are byte for byte the committed ones, and its new last step, ``make
+gds-summary``, passed. That the flow repeats at its fixed thread counts is shown
 by closure-9 against closure-8: with the same inputs, the tile's views and the top's tree and
 routed databases (``4_cts.odb``, ``5_3_fillcell.odb``) came out byte for byte the same.
 
