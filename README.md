@@ -18,8 +18,9 @@ of commit `fb7d9bf` into an empty build folder, and from the release runs on its
 closure-9 both levels end SIGNOFF PASS, closed and after leakage recovery, in `func` and `shift`
 at every corner, and every step of `make signoff` passed; `signoff run --release` passed on the
 recovered levels of that build. The release commit, tagged `v1.0`, adds to `fb7d9bf` only records,
-the committed hand-off views, the GDS summary script and the run order that builds the views
-before the recovered top's sign-off compares them; nothing under `rtl/` or `flow/` changed. The layout pictures, the top's
+the committed hand-off views, the GDS summary script, a fault run of the Vt mix script and the
+run order that builds the views before the recovered top's sign-off compares them; nothing under
+`rtl/` or `flow/` changed. The layout pictures, the top's
 clock-tree picture, the IR map and the report excerpts in `runs/reports/` come from closure-9;
 the top's picture above is the recovered top's.
 
