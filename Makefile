@@ -16,7 +16,7 @@ include flow/spadefish_smx.mk
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -304,3 +304,25 @@ gds-summary-fault:
 handoff-commit: | $(HANDOFF)/spadefish_smx.lef
 	mkdir -p handoff
 	cp $(HANDOFF)/spadefish_smx.lef $(HANDOFF)/spadefish_smx_slow.lib $(HANDOFF)/spadefish_smx_fast.lib handoff/
+
+# Hold buffers of the recovered top by cause (scripts/hold_buffers.tcl in each mode at FF, merged
+# by scripts/hold_buffers.py), from its sign-off run; a report for later work, no check
+HOLD_RUN ?= build/signoff/spadefish_smx.recovered
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers: | $(TILE_VT_VIEWS)/smx_tile_fast.lib
+	mkdir -p build/signoff
+	pids=""; \
+	for mode in func shift; do \
+	  HOLD_MODE=$$mode HOLD_TOP_RUN=$(HOLD_RUN) HOLD_TILE_VIEW=$(TILE_VT_VIEWS)/smx_tile_fast.lib \
+	    sta -no_splash -exit scripts/hold_buffers.tcl > build/signoff/hold_buffers_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	python3 scripts/hold_buffers.py build/signoff/hold_buffers_func.log build/signoff/hold_buffers_shift.log \
+	  | tee build/signoff/hold_buffers.txt; \
+	exit $$failed
+
+# The merge handed a list with a line it cannot read must fail
+hold-buffers-fault:
+	! python3 scripts/hold_buffers.py tests/cases/hold_buffers/bad.log tests/cases/hold_buffers/bad.log \
+	  | sed 's/^FAIL /on a list with a bad line the merge failed: /'
