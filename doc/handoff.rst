@@ -255,3 +255,10 @@ Each is on the pending list (``tb/pending``) with its reason, or in the run reco
 - No ATPG patterns; the chains are flushed in simulation only.
 - The function benches drive no scan shift and run two-state, and three mutants survive where no
   input can reach them (``tb/pending``).
+- The layout holds no spare cells: the top and the tiles were placed without spare gates or
+  flops, and fill and decap take the free rows. Any change to the logic after tape-out therefore
+  needs new base layers, not metal masks alone.
+- About a fifth of the top's cells are hold buffers (closure-9: 9,484 of 44,046, clock report
+  ``clock_6_final.txt``). They stand in this release; ``make hold-buffers`` counts them by cause
+  (input ports, tile outputs, tile inputs, scan neighbours, the top's own registers), with the
+  sign-off hold slack of the endpoints they serve, for later work on the flow's hold margins.

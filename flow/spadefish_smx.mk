@@ -61,8 +61,21 @@ endef
 # Detailed routing is pinned to its own thread count, so that it repeats.
 TOP_ROUTE_CORES = 14
 
+# Long wires behind weak drivers (grt_slew.tcl), a stage of its own after the flow's global
+# routing: it reads the flow's database, kept as 5_1_1_grt_flow.odb, and writes 5_1_grt.odb, which
+# detailed routing reads. The aim and the rise are in ps; grt_slew.tcl gives their reasons.
+TOP_GRT_SLEW_AIM = 150
+TOP_GRT_SLEW_RISE = 40
+
+define top_grt_slew
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt_flow.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/grt_slew.tcl RUN_LOG_NAME_STEM=grt_slew \
+	  GRT_SLEW_IN=5_1_1_grt_flow GRT_SLEW_AIM=$(TOP_GRT_SLEW_AIM) GRT_SLEW_RISE=$(TOP_GRT_SLEW_RISE)
+endef
+
 define top_route
 	$(TOP_FLOW) do-5_1_grt
+	$(top_grt_slew)
 	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
 	$(TOP_FLOW) do-5_3_fillcell
 	$(top_eco)
@@ -85,8 +98,8 @@ TOP_ECO_HOLD_GUARD = 15
 # that brings its net under TOP_ECO_RESIZE_SLEW_AIM percent of the limit, and an endpoint still
 # under TOP_ECO_BUFFER_HOLD_MARGIN ps of hold in the flow's view takes a delay cell, at most
 # TOP_ECO_BUFFER_LIMIT of them. The flow's view carries 15 ps more hold uncertainty into the tiles
-# and 20 ps more from the inputs than sign-off does. If that routing leaves a violation, an
-# unrouted net or an error, the stage keeps the swaps alone and says so.
+# and 20 ps more from the inputs than sign-off does. Routing that leaves a violation, an unrouted
+# net or an error fails the stage, and with it make signoff: no stage falls back to another design.
 TOP_ECO_RESIZE_SLEW_AIM = 90
 # Run closure-6 gave 74 endpoints under 5 ps a delay cell each; their routing stopped in its second
 # pass on a pin without access point, while sign-off read no hold miss on the swaps alone (the
@@ -98,15 +111,16 @@ TOP_ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
 TOP_ECO_ROUTE_END_ITERATION = 20
 # Routing starts again at most this many times after stopping on a pin without access point
 TOP_ECO_ROUTE_RETRIES = 3
-# Routing only the nets that the edits touched did not converge on the top: in trial closure-7 one
-# resized driver (2 nets) read 457 and 453 violations in the first two passes and stopped on a
-# pin without access point. So every signal net loses its wires and is routed again from its
-# guides, clock nets kept, as 'signoff help closing' describes for a routed block; the top's own
-# detailed routing took 27.7 minutes in closure-7. The top's first ECO routing that took up every
-# net without its guides (top-eco-1) had 438,354 violations after 30 minutes, so the routing gets
-# 50 minutes before the stage falls back to the swaps.
-TOP_ECO_ROUTE_ALL = 1
-TOP_ECO_ROUTE_SECONDS = 3000
+# Only the nets that the edits touch are routed again. Runs closure-6 to closure-9 had one edit, a
+# resized driver behind a slew miss (place11096), which the repair after global routing now
+# prevents (flow/spadefish_smx/grt_slew.tcl), so the routed ECO of this flow has no edit to route.
+# Routing every signal net again (run closure-9: 45,934 nets, 40 minutes) made the design depend
+# on that routing finishing within a time-out.
+TOP_ECO_ROUTE_ALL = 0
+# A guard against a hung router only, far above any recorded time of this session (closure-9's
+# routing of every signal net took 40 minutes, and on a slower machine the whole flow ran 2.3
+# times as long): at the guard the stage fails.
+TOP_ECO_ROUTE_GUARD_SECONDS = 14400
 
 # Port registers more than this many ps after the mean arrival at SS on the extracted wires get
 # faster clock buffers (eco_port_skew.tcl), against the limit of 55.5 ps: in trial eco-route-all
@@ -121,15 +135,18 @@ define top_eco
 	  ECO_RESIZE_SLEW_AIM=$(TOP_ECO_RESIZE_SLEW_AIM) ECO_BUFFER_HOLD_MARGIN=$(TOP_ECO_BUFFER_HOLD_MARGIN) \
 	  ECO_BUFFER_LIMIT=$(TOP_ECO_BUFFER_LIMIT) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)'
 	rm -f $(TOP_RESULTS)/5_4_eco_routed.odb
-	if timeout -k 60 $(TOP_ECO_ROUTE_SECONDS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco_route.tcl \
+	status=0; timeout -k 60 $(TOP_ECO_ROUTE_GUARD_SECONDS) $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(TOP_PROJECT)/flow/spadefish_smx/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=eco_route ECO_OUT=5_4_eco ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
 	    ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' \
-	    ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) && test -s $(TOP_RESULTS)/5_4_eco_routed.odb; then \
-	  cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
-	else \
-	  echo "ECO route failed or timed out: the top keeps the ECO's swaps alone (eco_route.log)"; \
-	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb; \
+	    ECO_ROUTE_ALL=$(TOP_ECO_ROUTE_ALL) || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "ECO route: stopped by the guard after $(TOP_ECO_ROUTE_GUARD_SECONDS) s; the stage fails (eco_route.log)"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "ECO route: failed with exit code $$status; the stage fails (eco_route.log)"; exit 1; \
 	fi
+	test -s $(TOP_RESULTS)/5_4_eco_routed.odb
+	cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-5_route.sdc
 	$(call top_gate,5_route,sdc setup chains placement,1)
 endef

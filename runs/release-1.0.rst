@@ -2,7 +2,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is tagged ``v1.0``. Its design is the one that run closure-9 built: one ``make
+Release 1.0 is commit 17482fa (tag ``v1.0``). It is replaced by release 1.0.1: a ``make signoff``
+of 17482fa on a slower machine built a different top, which failed sign-off (`The run that showed
+the fault`_ below). Its design is the one that run closure-9 built: one ``make
 signoff`` from a clean checkout of commit fb7d9bf into an empty build folder, 04:18 to 07:14 UTC
 on 23 December 2026, in which every step passed and both levels ended SIGNOFF PASS, closed and
 after leakage recovery (``runs/closure-9.rst``).
@@ -87,3 +89,37 @@ Figures of the release
 The README's table and ``doc/handoff.rst`` carry the figures of closure-9: setup and hold at
 every corner in both modes, flat timing, port skew and clock slew, IR drop, the Vt mix (tile
 SLVT 0.1%, RVT 72.6%; top SLVT 0.8%, RVT 75.8%) and TT leakage (block 2.640 to 2.475 mW).
+
+The run that showed the fault
+=============================
+
+One ``make signoff`` of 17482fa from a clean checkout into an empty build folder was run for the
+review of this release on another 15-core machine of the same kind, 08:28 to 14:03 UTC on 23
+December 2026 (5 h 35 min). Its build folder is not on this machine; the figures below are the
+ones reported from it.
+
+- Up to the top's routed ECO its figures equal closure-9's: the tile's sign-off (setup +54.06 ps,
+  hold +8.39 ps; recovered +10.15 / +8.60 ps), the ECO's port skew round (56.7, 49.3 and 40.9 ps),
+  5 slew swaps, 716 hold swaps and the one edit, ``place11096`` from BUFx2 to BUFx4.
+- The machine was slower: the tile took 60 minutes to its views (closure-9: 26). The ECO's routing
+  of every signal net (45,934 nets, ``TOP_ECO_ROUTE_ALL = 1``) read 12,984 violations at the end of
+  its first pass after about 35 minutes, and at 50 minutes ``timeout`` ended it. The stage then fell
+  back as ``flow/spadefish_smx.mk`` said at 17482fa: "ECO route failed or timed out: the top keeps
+  the ECO's swaps alone".
+- So the top kept the BUFx2 on ``place11096``, and the closed top's sign-off failed ``electrical``
+  alone: "slew/func/SS: 1 pins over; worst _35656_/D 0.328 ns (at most 0.32)", the same in
+  ``shift``. Its other figures: setup +20.5 ps at SS, hold +6.1 ps at FF, port skew 40.9 ps at SS,
+  IR 2.21% (VSS); SIGNOFF FAIL.
+- The recovered top failed ``electrical`` the same way, and ``rebuilt``:
+  "handoff/spadefish_smx_fast.lib: 1067 entries differ", and 1,700 in the slow view, since the
+  committed views are closure-9's and this top was routed differently. Setup +10.2 ps at SS, hold
+  +6.1 ps at FF.
+- Flat timing (recovered: func setup +10.1 ps at SS, hold +6.1 ps at FF), the scan shift, the Vt
+  mix and the leakage passed. ``make signoff`` ended "failed steps: signoff-top-recovered
+  signoff-top".
+
+The cause lay in the flow: a wall-clock limit decided which design was built, and a fallback turned
+a failed step into another design, which only sign-off's ``electrical`` check caught. Release 1.0
+therefore does not rebuild from its commit on a slower machine. The flow after it has no such
+fallback, and the slew behind ``place11096`` is repaired before routing (``runs/runs.rst`` names the
+records of release 1.0.1).

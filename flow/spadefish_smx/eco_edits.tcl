@@ -101,8 +101,8 @@ dict for {name limit} $resize_drivers {
     }
   }
   if {$chosen eq ""} {
-    replace_cell $cell [lindex [get_lib_cells */$original] 0]
-    puts "ECO edit: $name ($original) has no larger size that meets the aim; left as it is"
+    # A miss that no edit mends stops the stage here, before routing, rather than at sign-off
+    error "ECO edit: $name ($original) has no larger size that meets the aim"
   } else {
     lappend edit_resizes $name $chosen
   }

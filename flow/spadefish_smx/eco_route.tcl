@@ -6,9 +6,9 @@
 # opened, the edits made, only the new and resized cells legalised while every other cell is
 # locked, the wires of each net whose pins changed or moved destroyed, incremental global routing
 # closed, detailed routing, fill and supplies again. With ECO_ROUTE_ALL at 1 every signal net is
-# routed again from its guides, not only the touched ones. The session fails, and the stage keeps the
-# swaps alone (flow/spadefish_smx.mk), if any net is left unrouted or the router leaves a
-# violation.
+# routed again from its guides, not only the touched ones. The session fails if any net is left
+# unrouted, the router leaves a violation or stops, and the stage and make signoff fail with it
+# (flow/spadefish_smx.mk): no design is written then.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_OUT).odb 5_1_grt.sdc
@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set output $::env(RESULTS_DIR)/$::env(ECO_OUT)_routed.odb
 
 if {[llength $eco_resizes] == 0 && [llength $eco_buffers] == 0} {
-  puts "ECO route: no edits"
+  puts "ECO route: no edits, 0 nets routed again"
   orfs_write_db $output
   exit
 }
