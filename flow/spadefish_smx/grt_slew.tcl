@@ -2,7 +2,7 @@
 #
 # Reads GRT_SLEW_IN.odb (the flow's global routing with its repairs) and writes 5_1_grt.odb, which
 # detailed routing reads. On the top's global routes of run closure-9 (read again from the same
-# inputs in build dev-1), the net from place11096, a BUFx2 at (214, 142) um, runs 127 um north to
+# inputs in run closure-10), the net from place11096, a BUFx2 at (214, 142) um, runs 127 um north to
 # _35656_/D alone (20.8 fF of wire, 0.34 fF of pin): the estimate on the global routes read
 # 196.6 ps of slew at SS at that pin and 137.3 ps at the driver, under the 224 ps that the flow's
 # repair aims at with its 30% margin, so no repair touched it. The extracted routed wire read
