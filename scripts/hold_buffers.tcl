@@ -42,6 +42,11 @@ set ::clock_tree_built 1
 read_sdc flow/spadefish_smx/$mode.sdc
 set_propagated_clock [all_clocks]
 
+# A top port, as against a pin: OpenSTA's handles name their type
+proc is_port {object} {
+  return [string match *_p_Port $object]
+}
+
 proc is_hold {cell} {
   return [string match hold* [get_name $cell]]
 }
@@ -77,7 +82,7 @@ proc chain_root {cell} {
     if {$driver eq ""} {
       return ""
     }
-    if {[get_property $driver is_port]} {
+    if {[is_port $driver]} {
       return $driver
     }
     set up [get_cells -of_objects $driver]
@@ -117,7 +122,7 @@ proc is_tile {cell} {
 
 proc cause {root sinks} {
   if {$root ne ""} {
-    if {[get_property $root is_port]} {
+    if {[is_port $root]} {
       return input_port
     }
     set root_cell [get_cells -of_objects $root]
@@ -127,7 +132,7 @@ proc cause {root sinks} {
     set in [input_pin $root_cell]
     if {$in ne "" && [llength [get_pins -quiet -of_objects $root_cell -filter "direction == input"]] == 1} {
       set up [net_driver $in]
-      if {$up ne "" && [get_property $up is_port]} {
+      if {$up ne "" && [is_port $up]} {
         return input_port
       }
     }
