@@ -12,13 +12,16 @@ lists the runs and their commits.
 Status
 ======
 
-Release 1.0 (tag ``v1.0``, ``runs/release-1.0.rst``). Both levels are signed off, closed and after
-leakage recovery, from one ``make signoff`` in a clean checkout of commit fb7d9bf into an empty
-build folder (run closure-9, ``runs/closure-9.rst``): SIGNOFF PASS at ``smx_tile`` and
-``spadefish_smx``, in ``func`` and ``shift`` at SS, TT and FF, with flat timing and the scan shift
-passing on the closed and the recovered netlists. ``signoff run --release`` passed on both
-recovered levels of that build, and ``[[rebuilt]]`` found the committed LEF and Liberty equal to
-the ones built. Every figure below comes from closure-9 unless it names another run.
+Release 1.0 (commit 17482fa, tag ``v1.0``, ``runs/release-1.0.rst``) does not rebuild on a slower
+machine: its ``make signoff`` there built another top, which failed sign-off. Release 1.0.1
+replaces it and is not released yet. Its design is built by run closure-10
+(``runs/closure-10.rst``): SIGNOFF PASS at ``smx_tile`` and ``spadefish_smx``, closed and after
+leakage recovery, in ``func`` and ``shift`` at SS, TT and FF, with flat timing and the scan shift
+passing on the closed and the recovered netlists, and ``[[rebuilt]]`` finding the committed LEF
+and Liberty equal to the ones built. Open before release: two clean ``make signoff`` runs of one
+commit, one of them on a loaded machine, and ``signoff run --release`` on the recovered top.
+Figures below come from closure-9 (release 1.0) unless they name closure-10; the port budgets'
+clock arrivals of closure-10 differ from closure-9's by 0.1 ps at most (mean 496.4 ps at SS).
 
 What is delivered
 =================
@@ -52,7 +55,7 @@ flow variant ``recovered``) into ``build/handoff``:
      - the constraints of both modes, as sign-off reads them
 
 The LEF and the two Liberty views are also committed in ``handoff/`` (``make handoff-commit`` copied
-them there from closure-9's build), and the recovered top's sign-off compares the committed files
+them there from closure-10's build), and the recovered top's sign-off compares the committed files
 with the ones just built (``[[rebuilt]]``). ``make gds-summary`` writes the GDS's top cell,
 bounding box, placed macros and layers into ``build/handoff/spadefish_smx_gds.txt``; the release
 record lists closure-9's.

@@ -396,6 +396,18 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0 router violations; the ECO routed every signal net (45,934)
      - port skew 43.5 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
 
+   * - closure-10 (stage by stage)
+     - both
+     - SIGNOFF PASS at both levels, closed and recovered; flat timing, scan shift, Vt mix and
+       leakage pass; ``--release`` passes on the recovered tile
+     - tile +54.1, recovered +10.2; top +34.4, recovered +10.0 (sign-off, SS)
+     - 0
+     - tile +8.4, recovered +8.6; top +3.3 closed and recovered (sign-off, FF); flat +3.3 (func,
+       FF)
+     - 0
+     - 0 router violations; 96 drivers resized after global routing; the ECO routed no net
+     - port skew 40.3 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
+
 Records
 =======
 
@@ -409,6 +421,9 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``closure-10.rst``: run closure-10, the design of release 1.0.1 built stage by stage: why the
+  slew behind ``place11096`` missed, the long-wire resize after global routing, a routed ECO with
+  no edit, both levels signed off closed and recovered, and the fallbacks taken out of the flow.
 - ``release-1.0.rst``: release 1.0, the ``--release`` runs of both recovered levels on run
   closure-9's build, the committed hand-off views and the GDS's summary.
 - ``closure-9.rst``: run closure-9, a clean ``make signoff`` of fb7d9bf that signed off both

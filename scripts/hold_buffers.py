@@ -43,7 +43,8 @@ def read(path):
                 fail(f"unparsed line in {path}: {line}")
             name, cause, delay, slack = parts[1:]
             try:
-                buffers[name] = (cause, float(delay), None if slack == "none" else float(slack))
+                buffers[name] = (cause, None if delay == "none" else float(delay),
+                                 None if slack == "none" else float(slack))
             except ValueError:
                 fail(f"unparsed line in {path}: {line}")
         elif line.startswith("hold buffers read:"):
@@ -75,7 +76,8 @@ def main():
                 continue
             slack = min(values)
             slacks.append(slack)
-            if slack >= func[name][1]:
+            delays = [mode[name][1] for mode in (func, shift) if mode[name][1] is not None]
+            if delays and slack >= max(delays):
                 beyond += 1
         median = f"{statistics.median(slacks):.1f} ps" if slacks else "-"
         print(f"{cause:12} {len(names):8d} {100 * len(names) / total:5.1f}% {beyond:12d} "

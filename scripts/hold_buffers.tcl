@@ -4,7 +4,8 @@
 # fast Liberty view that the top was signed off with). It prints one line a hold buffer for
 # scripts/hold_buffers.py:
 #   buffer NAME CAUSE DELAY_PS SLACK_PS
-# where CAUSE says where its chain starts and ends, DELAY_PS is the buffer's own delay and
+# where CAUSE says where its chain starts and ends, DELAY_PS is the buffer's own delay (none
+# where it has no arrival in the mode) and
 # SLACK_PS the worst hold slack, in sign-off's constraints of the mode, of the endpoints that the
 # buffer reaches through other hold buffers ("none" where no timed endpoint is reached).
 #
@@ -167,13 +168,18 @@ foreach cell [get_cells hold*] {
   set in [input_pin $cell]
   set out [output_pin $cell]
   # The buffer's own delay: the earliest arrival at its output less that at its input
-  set delay [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
+  # (none where the mode leaves the buffer without an arrival, such as scan_en held in func)
+  if {[catch {expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}} delay]} {
+    set delay none
+  } else {
+    set delay [format %.2f $delay]
+  }
   if {$worst eq ""} {
     set worst none
   } else {
     set worst [format %.2f $worst]
   }
-  puts [format "buffer %s %s %.2f %s" [get_full_name $cell] [cause $root $sinks] $delay $worst]
+  puts [format "buffer %s %s %s %s" [get_full_name $cell] [cause $root $sinks] $delay $worst]
   incr count
 }
 if {$count == 0} {

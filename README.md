@@ -12,63 +12,81 @@ exp lanes (`smx_tile`), and it is built in ASAP7 for 900 MHz at the slow corner 
 
 ## Targets and results
 
-Figures come from run closure-9 (`runs/closure-9.rst`), one `make signoff` from a clean checkout
-of commit `fb7d9bf` into an empty build folder, and from the release runs on its build
-(`runs/release-1.0.rst`); where a row names another run, its figure comes from that run. In
-closure-9 both levels end SIGNOFF PASS, closed and after leakage recovery, in `func` and `shift`
-at every corner, and every step of `make signoff` passed; `signoff run --release` passed on the
-recovered levels of that build. The release commit, tagged `v1.0`, adds to `fb7d9bf` only records,
-the committed hand-off views, the GDS summary script, a fault run of the Vt mix script and the
-run order that builds the views before the recovered top's sign-off compares them; nothing under
-`rtl/` or `flow/` changed. The layout pictures, the top's
-clock-tree picture, the IR map and the report excerpts in `runs/reports/` come from closure-9;
-the top's picture above is the recovered top's.
+Release 1.0 (commit `17482fa`) does not rebuild on a slower machine: a `make signoff` of it
+there let the routed ECO's routing time out, fell back to another top, and that top failed
+sign-off on one slew (`runs/release-1.0.rst`). Release 1.0.1 replaces it. Its flow has no
+fallback and no step that picks its result by time, and the slew behind `place11096` is repaired
+after global routing, so that the routed ECO routes no net. Its design is built by run closure-10
+(`runs/closure-10.rst`, commit `84fddd7`'s flow, the build restarted at the stage that changed):
+SIGNOFF PASS at both levels, closed and after leakage recovery, in `func` and `shift` at every
+corner, with flat timing, the scan shift, the Vt mix and leakage passing, and the hand-off views
+committed and found equal by `[[rebuilt]]`. 1.0.1 is not released yet: its two clean `make
+signoff` runs of one commit (one on a loaded machine) and the recovered top's `signoff run
+--release` have not been run.
+
+Figures come from run closure-10 unless a row names another run. The top's picture above is
+closure-10's recovered top; the other layout pictures, the top's clock-tree picture and the IR map
+come from closure-9, whose placement and tile are the same as closure-10's (the placement
+picture and the tile's picture are byte for byte the same files).
+
+### Releases
+
+| release | commit | the run that built it | sign-off record | state |
+|---|---|---|---|---|
+| 1.0 | `17482fa` (tag `v1.0`) | closure-9, a clean `make signoff` of `fb7d9bf` | `runs/release-1.0.rst` | replaced: a `make signoff` of `17482fa` on a slower machine built another top, which failed sign-off |
+| 1.0.1 | not yet; the design of `84fddd7`, views committed in `0e75ddb` | closure-10 (restarted at the stage that changed) | `runs/closure-10.rst` | open: two clean runs of one commit and the top's `--release` outstanding |
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, tile | 1111 ps at SS, hold at SS, TT and FF, 5% OCV, 35/8 ps uncertainty | closed: setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; recovered: setup +10.2 ps (SS), hold +8.6 ps (FF); SIGNOFF PASS closed and recovered | closure-9 |
-| clock, top | as above, both modes | closed: setup +21.5 ps (SS), hold +6.7 ps (FF), +14.4 ps (TT), +23.5 ps (SS); recovered: setup +10.8 ps (SS), hold +6.7 ps (FF); TNS 0; SIGNOFF PASS closed and recovered | closure-9 |
-| flat timing, both levels | as above | closed: func setup +21.5 ps (SS), hold +6.7 ps (FF); shift hold +10.3 ps (FF); recovered: func setup +10.1 ps (SS), hold +6.7 ps (FF); shift hold +12.0 ps (FF) | closure-9, `make flat-timing` |
-| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 43.5 ps (SS), 36.7 ps (TT), 33.9 ps (FF) at `u_row_stats.capture_sums[175]_reg`; clock slew 51.1 ps; the tile 25.0 ps and 15.5 ps | closure-9, `clock_6_final.txt` |
-| slew, capacitance, fanout | 320 ps slew at SS | no miss at any corner (`electrical` passes at both levels) | closure-9 |
+| clock, tile | 1111 ps at SS, hold at SS, TT and FF, 5% OCV, 35/8 ps uncertainty | closed: setup +54.1 ps (SS), hold +8.4 ps (FF), TNS 0, both modes; recovered: setup +10.2 ps (SS), hold +8.6 ps (FF); SIGNOFF PASS closed and recovered, and `--release` on the recovered tile | closure-10 (the same as closure-9) |
+| clock, top | as above, both modes | closed: setup +34.4 ps (SS), hold +3.3 ps (FF), +14.3 ps (TT), +23.2 ps (SS); recovered: setup +10.0 ps (SS), hold +3.3 ps (FF); TNS 0; SIGNOFF PASS closed and recovered | closure-10 |
+| flat timing, both levels | as above | closed: func setup +24.5 ps (SS), hold +3.3 ps (FF); shift hold +12.3 ps (FF); recovered: func setup +10.0 ps (SS), hold +3.3 ps (FF); shift hold +12.3 ps (FF) | closure-10, `make flat-timing` |
+| clock tree, top | port skew at most 55.5 ps, clock slew at most 60 ps | port skew 40.3 ps (SS), 34.5 ps (TT), 32.2 ps (FF) at `u_row_stats.capture_sums[175]_reg`; clock slew 50.5 ps; the tile 25.0 ps and 15.5 ps | closure-10, `clock_6_final.txt` |
+| slew, capacitance, fanout | 320 ps slew at SS | no miss at any corner (`electrical` passes at both levels); the routed ECO has no edit and routes no net | closure-10 |
 | throughput | one key tile every 256 cycles at 8 lanes | 256 cycles, `LANES` = 8 | closure-9 sign-off figures |
 | buffer read to P on the pins | at most 16 cycles | 12 cycles | specification, bench |
 | exp approximation | BF16 P, round to nearest even | max relative error 0.412% (fixed-point score), 0.420% (true score), every BF16 input | model test |
-| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 2.20% closed, 2.19% recovered (worst rail, VSS; VDD 2.12% at the register files) | closure-9 |
-| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 0.9%, RVT 1.9% of 44,046. Recovered: tile SLVT 0.1%, RVT 72.6%; top SLVT 0.8%, RVT 75.8% | closure-9, `make vt-mix` |
-| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top's own cells 0.07816 to 0.04027 mW, with its SRAM and register-file models 2.39835 to 2.36047 mW; block (eight tiles and the top) 2.640 to 2.475 mW, Liberty state average | closure-9, `make leakage` |
+| static IR drop | 0.3% tile, 2.7% top | tile 0.084%; top 2.22% closed, 2.21% recovered (worst rail, VSS; VDD 2.13% at the register files) | closure-10 (tile closure-9) |
+| Vt mix | SLVT at most 32%, RVT at least 30% of cells, each level | closed: tile SLVT 0.2%, RVT 0.5% of 19,679; top SLVT 1.0%, RVT 1.8% of 44,046. Recovered: tile SLVT 0.1%, RVT 72.6%; top SLVT 0.8%, RVT 75.8% | closure-10, `make vt-mix` |
+| TT leakage | before and after recovery, per level and for the block | tile 0.03026 to 0.01430 mW; top with its SRAM and register-file models 2.39863 to 2.36058 mW; block (eight tiles and the top) 2.641 to 2.475 mW, Liberty state average | closure-10, `make leakage` |
 | tile utilization | 58% at the start | 58.8% at floorplan | floorplan check |
 | channels between tiles | at most 12 um | 12.00 um | floorplan check |
 | outline | 2:1, long west edge; die-area goals 95,660 and 3,957 um2 | 218.7 x 437.4 um (95,659 um2); tile 3,956.4 um2 | closure-9 |
-| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of 194 of 968 windows, the markers in the rules that stock blocks break too not judged) | closure-9 |
-| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-9, `make scan-shift` |
-| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage (top: mutants 96.7%, control 90.0%, lines 100%, branches 99.5%) | closure-9 sign-off |
-| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3) on the recovered top with `--release` | release-1.0 |
+| routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of 194 of 968 windows, the markers in the rules that stock blocks break too not judged) | closure-10 |
+| scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-10, `make scan-shift` |
+| testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-10 sign-off (closure-9: top mutants 96.7%, control 90.0%, lines 100%, branches 99.5%) |
+| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3) in the recovered top's sign-off; `--release` of the top not yet run | closure-10 (release-1.0 for 1.0's views) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the reference model; the RTL of both
 levels at full size, frozen; the testbenches, mutants and coverage; both levels from synthesis to
-GDS with SIGNOFF PASS, closed and after leakage recovery, from one `make signoff` in a clean
-checkout (closure-9): setup and hold at every corner in both modes, the clocks (port skew and
-clock slew), slew, capacitance and fanout, IR drop, routing, LVS, DRC, die-area goals, power and
-the function checks; the top's own clock tree (a spine down the central channel, the registers
-balanced to the median arrival with a last round on the port registers, the output bank's gates
-clocked for `p_ready`), asynchronous reset inputs, a scan enable buffer tree, the M8 straps under
-the bumps, and a routed ECO by Vt swaps and a resized driver, with every signal net routed again;
-flat timing of the closed and the recovered levels in both modes at SS and FF; the scan shift;
-the leakage recovery as a stage of its own, which brings both levels inside the Vt mix; the
-hand-off views, with the LEF and Liberty committed in `handoff/` and compared by `[[rebuilt]]`;
-the hand-off notes (`doc/handoff.rst`); `signoff run --release` on both recovered levels; the
-release `v1.0` (`runs/release-1.0.rst`).
+GDS with SIGNOFF PASS, closed and after leakage recovery (closure-10, built stage by stage;
+closure-9 for release 1.0 from one clean `make signoff`): setup and hold at every corner in both
+modes, the clocks (port skew and clock slew), slew, capacitance and fanout, IR drop, routing, LVS,
+DRC, die-area goals, power and the function checks; the top's own clock tree (a spine down the
+central channel, the registers balanced to the median arrival with a last round on the port
+registers, the output bank's gates clocked for `p_ready`), asynchronous reset inputs, a scan
+enable buffer tree, the M8 straps under the bumps, the resize of long wires' drivers after global
+routing, and a routed ECO by Vt swaps alone that routes no net; a flow with no fallback and no
+step that picks its result by time; flat timing of the closed and the recovered levels in both
+modes at SS and FF; the scan shift; the leakage recovery as a stage of its own, which brings both
+levels inside the Vt mix; the hand-off views, with the LEF and Liberty committed in `handoff/` and
+compared by `[[rebuilt]]`; the hand-off notes (`doc/handoff.rst`); `signoff run --release` on the
+recovered tile of closure-10 and on both recovered levels of closure-9 (release 1.0).
 
-Open, each in `tb/pending` with its reason: test gaps of the benches (no scan shift in the
-function benches, two-state simulation, same-edge cases that the design cannot arrange, and
-three mutants that no input can reach), the tiles' clock-pin wire that the tile's view cannot
-follow (`tile_clock_wire`, covered by flat timing), and one ECO summary reading (`eco_summary_line`).
-The SRAM and register-file timing and power rest on typical views only (sign-off's notes), and
-the GDS holds them as empty cells, since the kit ships only stubs of them. Sign-off's DRC of the
-top runs on a sample of its windows. No ATPG patterns are delivered.
+Open, each in `tb/pending` with its reason: release 1.0.1 (`release_1_0_1`: two clean `make
+signoff` runs of one commit, one on a loaded machine, and `--release` on the recovered top); the
+routing of ECO edits on the touched nets alone, not exercised and not understood
+(`eco_route_touched`); test gaps of the benches (no scan shift in the function benches, two-state
+simulation, same-edge cases that the design cannot arrange, and three mutants that no input can
+reach), the tiles' clock-pin wire that the tile's view cannot follow (`tile_clock_wire`, covered
+by flat timing), and one ECO summary reading (`eco_summary_line`). About a fifth of the top's cells
+are hold buffers (9,484 of 44,046); `make hold-buffers` counts them by cause for later work
+(`runs/closure-10.rst`). The layout holds no spare cells. The SRAM and register-file timing and
+power rest on typical views only (sign-off's notes), and the GDS holds them as empty cells, since
+the kit ships only stubs of them. Sign-off's DRC of the top runs on a sample of its windows. No
+ATPG patterns are delivered.
 
 ## RTL freeze
 
@@ -117,7 +135,9 @@ through global placement with its gates, `signoff run --early` on both levels, a
 and scan check (and the same check on a bad settings file, which must fail).
 
 `make signoff` rebuilds both levels from synthesis to GDS and signs them off, closed and then
-recovered, in one run from an empty build folder (2 hours 56 minutes in closure-9):
+recovered, in one run from an empty build folder (2 hours 56 minutes in closure-9 on a 15-core
+machine; closure-10's stages on a slower machine of the same kind took about five hours in
+all):
 
 1. the tile from synthesis to GDS and its views;
 2. beside the top's flow: the tile's `signoff` run, its leakage recovery (`make tile-recover`: Vt
@@ -149,13 +169,17 @@ check`. The skew at the port registers is judged by the `clocks` check of `signo
 `flow/common/clock_report.tcl` writes the tree's latency, spread, port skew, clock slew and
 buffer counts of each stage for the records in `runs/`, and judges nothing.
 The stages can also be run alone: `make tile` (`tile-synth` to `tile-views`) and `make top`
-(`top-place` to `top-finish`), each starting from the database of the stage before. The top's
+(`top-place` to `top-finish`), each starting from the database of the stage before. After the
+flow's global routing of the top, `flow/spadefish_smx/grt_slew.tcl` upsizes the drivers of long
+wires whose slew the global routes' estimate reads too low (the net behind `place11096` read
+196.6 ps there and 328.6 ps routed). The top's
 route stage ends with an ECO on the routed, filled database (`flow/spadefish_smx/eco.tcl`) that
-fixes slew and hold misses by Vt swaps, and then routes, in a second session on a fresh read of
-the swapped database, the edits that swaps cannot make (`eco_edits.tcl`, `eco_route.tcl`: a larger
-driver, delay cells), routing every signal net again from its guides and keeping the swaps alone
-if that routing fails. Its first round swaps the clock buffers of late port registers to a faster
-flavour (`eco_port_skew.tcl`). The
+fixes slew and hold misses by Vt swaps, which need no routing, and then routes, in a second
+session on a fresh read of the swapped database, any edit that swaps cannot make (`eco_edits.tcl`,
+`eco_route.tcl`: a larger driver, delay cells), only on the nets that the edits touch. A routing
+failure, a routing miss or the guard time-out of four hours fails the stage and `make signoff`;
+no stage picks its result by time or falls back to another design. Its first round swaps the
+clock buffers of late port registers to a faster flavour (`eco_port_skew.tcl`). The
 leakage recovery by Vt swap (`flow/common/vt_recover.tcl`, `make tile-recover` and `make
 top-recover`, or `make recover` for both) is a stage of its own on the closed design
 (`runs/leakage-recovery.rst`). `make clock-images` draws both levels' routed clock trees into
