@@ -19,7 +19,8 @@ replaces it and is not released yet. Its design is built by run closure-10
 leakage recovery, in ``func`` and ``shift`` at SS, TT and FF, with flat timing and the scan shift
 passing on the closed and the recovered netlists, and ``[[rebuilt]]`` finding the committed LEF
 and Liberty equal to the ones built. Open before release: two clean ``make signoff`` runs of one
-commit, one of them on a loaded machine, and ``signoff run --release`` on the recovered top.
+commit, one of them on a loaded machine; ``signoff run --release`` passed on both recovered levels
+of closure-10's build.
 Figures below come from closure-9 (release 1.0) unless they name closure-10; the port budgets'
 clock arrivals of closure-10 differ from closure-9's by 0.1 ps at most (mean 496.4 ps at SS).
 

@@ -188,8 +188,11 @@ What this run does not show
   clean runs of one commit that show the flow repeats, one of them on a loaded machine, have not
   been run. The stages before global routing repeated closure-9's figures exactly here, on a
   slower machine.
-- ``signoff run --release`` ran on the recovered tile only (SIGNOFF PASS, 29 checks); the
-  recovered top's ``--release`` has not been run.
+- ``signoff run --release`` ran on both recovered levels of this build: the tile (SIGNOFF PASS,
+  29 checks) and, in a checkout of 94a2516, the top, 20:51 to 21:23 (SIGNOFF PASS, 32 checks;
+  ``rebuilt``, ``frozen``, ``levels`` and ``record``, 18 of 18 figures, pass;
+  ``runs/reports/closure-10_release_spadefish_smx.txt``). Release 1.0.1 still waits for the two
+  clean runs.
 - Routing only the nets that an ECO edit touches is the flow's path now, but no edit came, so it
   was not exercised; why it did not converge in trial closure-7 (457 violations in the first pass
   for one resized driver) was not found.

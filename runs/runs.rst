@@ -399,7 +399,7 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
    * - closure-10 (stage by stage)
      - both
      - SIGNOFF PASS at both levels, closed and recovered; flat timing, scan shift, Vt mix and
-       leakage pass; ``--release`` passes on the recovered tile
+       leakage pass; ``--release`` passes on both recovered levels
      - tile +54.1, recovered +10.2; top +34.4, recovered +10.0 (sign-off, SS)
      - 0
      - tile +8.4, recovered +8.6; top +3.3 closed and recovered (sign-off, FF); flat +3.3 (func,

@@ -21,8 +21,8 @@ after global routing, so that the routed ECO routes no net. Its design is built 
 SIGNOFF PASS at both levels, closed and after leakage recovery, in `func` and `shift` at every
 corner, with flat timing, the scan shift, the Vt mix and leakage passing, and the hand-off views
 committed and found equal by `[[rebuilt]]`. 1.0.1 is not released yet: its two clean `make
-signoff` runs of one commit (one on a loaded machine) and the recovered top's `signoff run
---release` have not been run.
+signoff` runs of one commit (one on a loaded machine) have not been run. `signoff run --release`
+passed on both recovered levels of closure-10's build.
 
 Figures come from run closure-10 unless a row names another run. The top's picture above is
 closure-10's recovered top; the other layout pictures, the top's clock-tree picture and the IR map
@@ -34,7 +34,7 @@ picture and the tile's picture are byte for byte the same files).
 | release | commit | the run that built it | sign-off record | state |
 |---|---|---|---|---|
 | 1.0 | `17482fa` (tag `v1.0`) | closure-9, a clean `make signoff` of `fb7d9bf` | `runs/release-1.0.rst` | replaced: a `make signoff` of `17482fa` on a slower machine built another top, which failed sign-off |
-| 1.0.1 | not yet; the design of `84fddd7`, views committed in `0e75ddb` | closure-10 (restarted at the stage that changed) | `runs/closure-10.rst` | open: two clean runs of one commit and the top's `--release` outstanding |
+| 1.0.1 | not yet; the design of `84fddd7`, views committed in `0e75ddb` | closure-10 (restarted at the stage that changed) | `runs/closure-10.rst` | open: `--release` passes on both recovered levels; two clean runs of one commit outstanding |
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ picture and the tile's picture are byte for byte the same files).
 | routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of 194 of 968 windows, the markers in the rules that stock blocks break too not judged) | closure-10 |
 | scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-10, `make scan-shift` |
 | testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-10 sign-off (closure-9: top mutants 96.7%, control 90.0%, lines 100%, branches 99.5%) |
-| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3) in the recovered top's sign-off; `--release` of the top not yet run | closure-10 (release-1.0 for 1.0's views) |
+| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3); `--release` passes on the recovered top (32 checks) and tile (29) | closure-10 (release-1.0 for 1.0's views) |
 
 ## What is closed and what is open
 
@@ -73,10 +73,10 @@ step that picks its result by time; flat timing of the closed and the recovered 
 modes at SS and FF; the scan shift; the leakage recovery as a stage of its own, which brings both
 levels inside the Vt mix; the hand-off views, with the LEF and Liberty committed in `handoff/` and
 compared by `[[rebuilt]]`; the hand-off notes (`doc/handoff.rst`); `signoff run --release` on the
-recovered tile of closure-10 and on both recovered levels of closure-9 (release 1.0).
+recovered levels of closure-10 and of closure-9 (release 1.0).
 
 Open, each in `tb/pending` with its reason: release 1.0.1 (`release_1_0_1`: two clean `make
-signoff` runs of one commit, one on a loaded machine, and `--release` on the recovered top); the
+signoff` runs of one commit, one on a loaded machine); the
 routing of ECO edits on the touched nets alone, not exercised and not understood
 (`eco_route_touched`); test gaps of the benches (no scan shift in the function benches, two-state
 simulation, same-edge cases that the design cannot arrange, and three mutants that no input can
