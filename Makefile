@@ -16,7 +16,7 @@ include flow/spadefish_smx.mk
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -308,7 +308,19 @@ handoff-commit: | $(HANDOFF)/spadefish_smx.lef
 # Hold buffers of the recovered top by cause (scripts/hold_buffers.tcl in each mode at FF, merged
 # by scripts/hold_buffers.py), from its sign-off run; a report for later work, no check
 HOLD_RUN ?= build/signoff/spadefish_smx.recovered
-.PHONY: hold-buffers hold-buffers-fault
+.PHONY: hold-buffers hold-buffers-fault compare-runs compare-runs-fault
+
+# Two builds of make signoff against each other: the same verdicts, figures, check items and
+# sign-off inputs (by SHA-256) at both levels, closed and recovered. RUN_A and RUN_B are the builds.
+compare-runs:
+	python3 scripts/compare_runs.py $(RUN_A) $(RUN_B)
+
+# The comparison must pass on reports that differ only in their times, and fail on one hold slack
+compare-runs-fault:
+	python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/slower small
+	! python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/other_hold small \
+	  | sed 's/^compare_runs: FAIL /on another hold slack the comparison failed: /'
+
 
 hold-buffers: | $(TILE_VT_VIEWS)/smx_tile_fast.lib
 	mkdir -p build/signoff

@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+"""Compares two builds of make signoff: do they hold the same design and the same sign-off?
+
+Usage: scripts/compare_runs.py BUILD_A BUILD_B [NAME ...]
+
+For each sign-off run NAME (default: smx_tile, smx_tile.recovered, spadefish_smx and
+spadefish_smx.recovered) it reads BUILD/signoff/NAME/report.json of both builds and compares:
+- the verdict and the list of checks that did not run;
+- every figure, except those that are times (names ending in _s);
+- every check's status, and each of its items' name, status and text, and its notes;
+- the inputs that sign-off read, by their SHA-256 (netlists, databases, GDS, SPEF, views).
+Check times ('seconds') are left out, since a loaded machine takes longer.
+
+Prints one line a run with what was compared, each difference, and a last line
+'compare_runs: PASS' or 'compare_runs: FAIL ...'. Exits 1 on any difference, on a missing or
+unreadable report, or on a report without the sections above.
+"""
+import json
+import os
+import sys
+
+DEFAULT_NAMES = ["smx_tile", "smx_tile.recovered", "spadefish_smx", "spadefish_smx.recovered"]
+SECTIONS = ["verdict", "not_run", "figures", "checks", "inputs"]
+
+
+def load(build, name, problems):
+    path = os.path.join(build, "signoff", name, "report.json")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        problems.append(f"{name}: cannot read {path}: {error}")
+        return None
+    missing = [section for section in SECTIONS if section not in report]
+    if missing:
+        problems.append(f"{name}: {path} has no {', '.join(missing)}")
+        return None
+    if not report["figures"] or not report["checks"] or not report["inputs"]:
+        problems.append(f"{name}: {path} has an empty figures, checks or inputs section")
+        return None
+    return report
+
+
+def check_entries(report):
+    """Each check's status, items and notes, keyed so that two reports can be compared."""
+    entries = {}
+    for check, body in report["checks"].items():
+        entries[f"{check} status"] = body.get("status")
+        for index, item in enumerate(body.get("items", [])):
+            entries[f"{check} item {index} {item.get('name')}"] = (item.get("status"), item.get("text"))
+        for index, note in enumerate(body.get("notes", [])):
+            entries[f"{check} note {index}"] = note
+    return entries
+
+
+def compare_maps(name, what, left, right, differences):
+    for key in sorted(set(left) | set(right)):
+        if key not in left or key not in right:
+            side = "A" if key in left else "B"
+            differences.append(f"{name}: {what} {key} only in build {side}")
+        elif left[key] != right[key]:
+            differences.append(f"{name}: {what} {key}: A {left[key]!r}, B {right[key]!r}")
+
+
+def main(argv):
+    if len(argv) < 3:
+        print("usage: compare_runs.py BUILD_A BUILD_B [NAME ...]")
+        print("compare_runs: FAIL no builds given")
+        return 1
+    build_a, build_b = argv[1], argv[2]
+    names = argv[3:] or DEFAULT_NAMES
+    problems, differences = [], []
+    for name in names:
+        a = load(build_a, name, problems)
+        b = load(build_b, name, problems)
+        if a is None or b is None:
+            continue
+        before = len(differences)
+        if a["verdict"] != b["verdict"]:
+            differences.append(f"{name}: verdict A {a['verdict']}, B {b['verdict']}")
+        if sorted(a["not_run"]) != sorted(b["not_run"]):
+            differences.append(f"{name}: checks not run A {a['not_run']}, B {b['not_run']}")
+        figures_a = {k: v for k, v in a["figures"].items() if not k.endswith("_s")}
+        figures_b = {k: v for k, v in b["figures"].items() if not k.endswith("_s")}
+        compare_maps(name, "figure", figures_a, figures_b, differences)
+        checks_a, checks_b = check_entries(a), check_entries(b)
+        compare_maps(name, "check", checks_a, checks_b, differences)
+        compare_maps(name, "input", a["inputs"], b["inputs"], differences)
+        print(f"{name}: verdict A {a['verdict']}, B {b['verdict']}; {len(figures_a)} figures, "
+              f"{len(checks_a)} check entries, {len(a['inputs'])} inputs compared; "
+              f"{len(differences) - before} differ")
+    for line in problems + differences:
+        print(line)
+    if problems or differences:
+        print(f"compare_runs: FAIL {len(problems)} unreadable, {len(differences)} differences")
+        return 1
+    print(f"compare_runs: PASS {len(names)} sign-off runs the same in both builds")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
