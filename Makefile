@@ -311,15 +311,23 @@ HOLD_RUN ?= build/signoff/spadefish_smx.recovered
 .PHONY: hold-buffers hold-buffers-fault compare-runs compare-runs-fault
 
 # Two builds of make signoff against each other: the same verdicts, figures, check items and
-# sign-off inputs (by SHA-256) at both levels, closed and recovered. RUN_A and RUN_B are the builds.
+# sign-off inputs (by SHA-256) at both levels, closed and recovered, and the same result lines in
+# make signoff's output. RUN_A and RUN_B are the builds, RUN_A_LOG and RUN_B_LOG their outputs.
 compare-runs:
 	python3 scripts/compare_runs.py $(RUN_A) $(RUN_B)
+	python3 scripts/compare_runs.py --logs $(RUN_A_LOG) $(RUN_B_LOG)
 
-# The comparison must pass on reports that differ only in their times, and fail on one hold slack
+# The comparison must pass on reports and outputs that differ only in their times, and fail on
+# one hold slack and on an output cut short
 compare-runs-fault:
 	python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/slower small
 	! python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/other_hold small \
 	  | sed 's/^compare_runs: FAIL /on another hold slack the comparison failed: /'
+	python3 scripts/compare_runs.py --logs tests/cases/compare_runs/log_a.txt tests/cases/compare_runs/log_slower.txt
+	! python3 scripts/compare_runs.py --logs tests/cases/compare_runs/log_a.txt tests/cases/compare_runs/log_other_hold.txt \
+	  | sed 's/^compare_runs: FAIL /on another flat hold slack the comparison failed: /'
+	! python3 scripts/compare_runs.py --logs tests/cases/compare_runs/log_a.txt tests/cases/compare_runs/log_cut.txt \
+	  | sed 's/^compare_runs: FAIL /on an output without its last line the comparison failed: /'
 
 
 hold-buffers: | $(TILE_VT_VIEWS)/smx_tile_fast.lib
@@ -338,3 +346,24 @@ hold-buffers: | $(TILE_VT_VIEWS)/smx_tile_fast.lib
 hold-buffers-fault:
 	! python3 scripts/hold_buffers.py tests/cases/hold_buffers/bad.log tests/cases/hold_buffers/bad.log \
 	  | sed 's/^FAIL /on a list with a bad line the merge failed: /'
+
+# Probe of the routed ECO's routing (scripts/eco_route_probe.tcl) on a copy of the routed top's
+# 5_4_eco.odb, in a scratch flow folder of each probe's own: the router's violations after
+# PROBE_ITERATIONS passes, on the nets that PROBE_RESIZES touches and on the others. It writes
+# no database and changes nothing in the build's top.
+PROBE_NAME ?= control
+PROBE_WORK = build/eco_route_probe/$(PROBE_NAME)
+PROBE_FILLERS ?= 1
+PROBE_INCREMENTAL ?= 1
+PROBE_RESIZES ?=
+PROBE_ITERATIONS ?= 1
+PROBE_CORES ?= 8
+.PHONY: eco-route-probe
+eco-route-probe: | $(TOP_RESULTS)/5_4_eco.odb
+	mkdir -p $(PROBE_WORK)/results/asap7/spadefish_smx/base
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_1_grt.sdc $(PROBE_WORK)/results/asap7/spadefish_smx/base/
+	$(call orfs,$(TOP_CONFIG),$(abspath $(PROBE_WORK))) NUM_CORES=$(PROBE_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/scripts/eco_route_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME) \
+	  PROBE_IN=5_4_eco PROBE_NAME=$(PROBE_NAME) PROBE_FILLERS=$(PROBE_FILLERS) \
+	  PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_RESIZES='$(PROBE_RESIZES)' PROBE_ITERATIONS=$(PROBE_ITERATIONS)
+	grep '^PROBE' $(PROBE_WORK)/logs/asap7/spadefish_smx/base/probe_$(PROBE_NAME).log

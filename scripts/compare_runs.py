@@ -2,6 +2,7 @@
 """Compares two builds of make signoff: do they hold the same design and the same sign-off?
 
 Usage: scripts/compare_runs.py BUILD_A BUILD_B [NAME ...]
+       scripts/compare_runs.py --logs LOG_A LOG_B
 
 For each sign-off run NAME (default: smx_tile, smx_tile.recovered, spadefish_smx and
 spadefish_smx.recovered) it reads BUILD/signoff/NAME/report.json of both builds and compares:
@@ -11,12 +12,20 @@ spadefish_smx.recovered) it reads BUILD/signoff/NAME/report.json of both builds 
 - the inputs that sign-off read, by their SHA-256 (netlists, databases, GDS, SPEF, views).
 Check times ('seconds') are left out, since a loaded machine takes longer.
 
+With --logs it compares the output of two runs of make signoff instead, line by line, in the
+lines that carry results: the project's own checks (flat timing, scan shift, Vt mix, leakage, each
+with its planted fault), the ECO's and the long-wire resize's summary lines, sign-off's verdict and
+figures lines, and make signoff's last line. Sign-off's line for each check is left out, since
+the checks end in an order that follows the machine's load. A path into a build folder reads
+from build/ on, so that two checkouts in different folders compare.
+
 Prints one line a run with what was compared, each difference, and a last line
 'compare_runs: PASS' or 'compare_runs: FAIL ...'. Exits 1 on any difference, on a missing or
 unreadable report, or on a report without the sections above.
 """
 import json
 import os
+import re
 import sys
 
 DEFAULT_NAMES = ["smx_tile", "smx_tile.recovered", "spadefish_smx", "spadefish_smx.recovered"]
@@ -62,7 +71,56 @@ def compare_maps(name, what, left, right, differences):
             differences.append(f"{name}: {what} {key}: A {left[key]!r}, B {right[key]!r}")
 
 
+RESULT_LINES = re.compile(
+    r"^(flat (func|shift) |(smx_tile|spadefish_smx)\S*: |\d+ +\S+ +\d+ +(pass|FAIL)|\d+ passed, \d+ failed$"
+    r"|(PASS|FAIL|OPEN|NOTE|N/A) +|SIGNOFF |figures: |make signoff: |ECO |grt_slew: "
+    r"|(with|without|on|judged) .*(passes|failures)$"
+    r"| +(LVT|SLVT|RVT|fakeram\S*|fakeregfile\S*|smx_tile|filler, decap, tap) +\d)")
+CHECK_TIME = re.compile(r", [0-9.]+ s$")
+BUILD_PATH = re.compile(r"/\S*/build/")
+# Sign-off prints its checks as they end, in an order that follows the machine's load; the
+# reports' comparison covers them, so their lines are left out here
+SIGNOFF_CHECK_LINE = re.compile(r"^(PASS|FAIL|OPEN|N/A) +[a-z]+ {2,}")
+
+
+def result_lines(path, problems):
+    try:
+        with open(path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        problems.append(f"cannot read {path}: {error}")
+        return []
+    picked = [BUILD_PATH.sub("build/", CHECK_TIME.sub("", line)) for line in lines
+              if RESULT_LINES.match(line) and not SIGNOFF_CHECK_LINE.match(line)]
+    if not any(line.startswith("make signoff: ") for line in picked):
+        problems.append(f"{path} has no last line of make signoff")
+    return picked
+
+
+def compare_logs(log_a, log_b):
+    problems, differences = [], []
+    a = result_lines(log_a, problems)
+    b = result_lines(log_b, problems)
+    for index in range(max(len(a), len(b))):
+        left = a[index] if index < len(a) else "(none)"
+        right = b[index] if index < len(b) else "(none)"
+        if left != right:
+            differences.append(f"line {index + 1}: A {left!r}, B {right!r}")
+    print(f"logs: {len(a)} result lines in A, {len(b)} in B; {len(differences)} differ")
+    for line in problems + differences[:40]:
+        print(line)
+    if len(differences) > 40:
+        print(f"... and {len(differences) - 40} more")
+    if problems or differences or not a:
+        print(f"compare_runs: FAIL {len(problems)} unreadable, {len(differences)} differences")
+        return 1
+    print("compare_runs: PASS the result lines of both runs are the same")
+    return 0
+
+
 def main(argv):
+    if len(argv) == 4 and argv[1] == "--logs":
+        return compare_logs(argv[2], argv[3])
     if len(argv) < 3:
         print("usage: compare_runs.py BUILD_A BUILD_B [NAME ...]")
         print("compare_runs: FAIL no builds given")
