@@ -367,3 +367,20 @@ eco-route-probe: | $(TOP_RESULTS)/5_4_eco.odb
 	  PROBE_IN=5_4_eco PROBE_NAME=$(PROBE_NAME) PROBE_FILLERS=$(PROBE_FILLERS) \
 	  PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_RESIZES='$(PROBE_RESIZES)' PROBE_ITERATIONS=$(PROBE_ITERATIONS)
 	grep '^PROBE' $(PROBE_WORK)/logs/asap7/spadefish_smx/base/probe_$(PROBE_NAME).log
+
+# Trial of the flow's own ECO routing (flow/spadefish_smx/eco_route.tcl, with the flow's settings)
+# on a copy of the routed top's 5_4_eco.odb, with the resizes PROBE_RESIZES written as the ECO's
+# edits, in a scratch flow folder of its own: it routes the nets that the edits touch, as make
+# signoff would if the ECO chose those edits, and writes its database only in that folder.
+.PHONY: eco-route-trial
+eco-route-trial: | $(TOP_RESULTS)/5_4_eco.odb
+	test -n "$(PROBE_RESIZES)"
+	mkdir -p $(PROBE_WORK)/results/asap7/spadefish_smx/base
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_1_grt.sdc $(PROBE_WORK)/results/asap7/spadefish_smx/base/
+	printf 'set eco_resizes {%s}\nset eco_buffers {}\n' '$(PROBE_RESIZES)' \
+	  > $(PROBE_WORK)/results/asap7/spadefish_smx/base/5_4_eco_edits.tcl
+	$(call orfs,$(TOP_CONFIG),$(abspath $(PROBE_WORK))) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/spadefish_smx/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  ECO_OUT=5_4_eco ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION) \
+	  ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_HOLD_CELLS='$(TOP_ECO_HOLD_CELLS)' ECO_ROUTE_ALL=0
+	grep -E '^ECO route|Number of violations|DRT-1231' $(PROBE_WORK)/logs/asap7/spadefish_smx/base/eco_route.log
