@@ -317,8 +317,9 @@ compare-runs:
 	python3 scripts/compare_runs.py $(RUN_A) $(RUN_B)
 	python3 scripts/compare_runs.py --logs $(RUN_A_LOG) $(RUN_B_LOG)
 
-# The comparison must pass on reports and outputs that differ only in their times, and fail on
-# one hold slack and on an output cut short
+# The comparison must pass on reports and outputs that differ only in their times, and on inputs
+# that differ only in GDS dates and netlist source attributes, and fail on one hold slack, on an
+# output cut short and on a GDS with one box moved
 compare-runs-fault:
 	python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/slower small
 	! python3 scripts/compare_runs.py tests/cases/compare_runs/a tests/cases/compare_runs/other_hold small \
@@ -328,6 +329,11 @@ compare-runs-fault:
 	  | sed 's/^compare_runs: FAIL /on another flat hold slack the comparison failed: /'
 	! python3 scripts/compare_runs.py --logs tests/cases/compare_runs/log_a.txt tests/cases/compare_runs/log_cut.txt \
 	  | sed 's/^compare_runs: FAIL /on an output without its last line the comparison failed: /'
+	rm -rf build/compare_runs_cases
+	python3 tests/cases/compare_runs/make_norm_cases.py build/compare_runs_cases
+	python3 scripts/compare_runs.py build/compare_runs_cases/norm_a build/compare_runs_cases/norm_b small
+	! python3 scripts/compare_runs.py build/compare_runs_cases/norm_a build/compare_runs_cases/norm_c small \
+	  | sed 's/^compare_runs: FAIL /on a GDS with a box moved the comparison failed: /'
 
 
 hold-buffers: | $(TILE_VT_VIEWS)/smx_tile_fast.lib

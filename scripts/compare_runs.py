@@ -10,7 +10,14 @@ spadefish_smx.recovered) it reads BUILD/signoff/NAME/report.json of both builds 
 - every figure, except those that are times (names ending in _s);
 - every check's status, and each of its items' name, status and text, and its notes;
 - the inputs that sign-off read, by their SHA-256 (netlists, databases, GDS, SPEF, views).
-Check times ('seconds') are left out, since a loaded machine takes longer.
+Check times ('seconds') are left out, since a loaded machine takes longer, and a path into a build
+folder reads from build/ on in an item's text.
+
+Two files that always differ between two checkouts or two days are compared again where their
+hashes differ, from the build folders, with only that part left out, and count as the same when
+all else is equal: a GDS file's dates (the BGNLIB and BGNSTR records' time stamps), and the
+synthesised netlist's source attributes (Yosys's (* src = "..." *), which name the checkout's
+folder). Each such file is printed with what was left out.
 
 With --logs it compares the output of two runs of make signoff instead, line by line, in the
 lines that carry results: the project's own checks (flat timing, scan shift, Vt mix, leakage, each
@@ -23,9 +30,11 @@ Prints one line a run with what was compared, each difference, and a last line
 'compare_runs: PASS' or 'compare_runs: FAIL ...'. Exits 1 on any difference, on a missing or
 unreadable report, or on a report without the sections above.
 """
+import hashlib
 import json
 import os
 import re
+import struct
 import sys
 
 DEFAULT_NAMES = ["smx_tile", "smx_tile.recovered", "spadefish_smx", "spadefish_smx.recovered"]
@@ -60,6 +69,82 @@ def check_entries(report):
         for index, note in enumerate(body.get("notes", [])):
             entries[f"{check} note {index}"] = note
     return entries
+
+
+YOSYS_SRC = re.compile(rb"\(\* src = \"[^\"]*\" \*\)")
+GDS_DATED = (0x0102, 0x0502)  # BGNLIB and BGNSTR: two dates of six 16-bit numbers each
+
+
+def gds_without_dates(data):
+    """The GDS stream with its dates zeroed; None where the stream cannot be read."""
+    out = bytearray()
+    at = 0
+    while at < len(data):
+        if at + 4 > len(data):
+            return None
+        length, kind = struct.unpack(">HH", data[at:at + 4])
+        if length < 4 or at + length > len(data):
+            return None
+        record = data[at:at + length]
+        if kind in GDS_DATED and length == 28:
+            record = record[:4] + bytes(24)
+        out += record
+        at += length
+        if kind == 0x0400:  # ENDLIB
+            break
+    return bytes(out)
+
+
+def normalised(path):
+    """(digest, what was left out) of a file whose raw bytes may differ between runs, or None."""
+    try:
+        with open(path, "rb") as handle:
+            data = handle.read()
+    except OSError:
+        return None
+    if path.endswith((".gds", ".gds2", ".gdsii")):
+        stripped = gds_without_dates(data)
+        if stripped is None:
+            return None
+        return hashlib.sha256(stripped).hexdigest(), "the GDS dates"
+    if path.endswith(".v"):
+        return hashlib.sha256(YOSYS_SRC.sub(b"", data)).hexdigest(), "the Verilog source attributes"
+    return None
+
+
+def input_path(build, key):
+    """Where a sign-off input lies: keys under build/ are read from the build folder given."""
+    if key.startswith("build/"):
+        return os.path.join(build, key[len("build/"):])
+    return None
+
+
+def compare_inputs(name, build_a, build_b, left, right, differences, notes):
+    for key in sorted(set(left) | set(right)):
+        if key not in left or key not in right:
+            side = "A" if key in left else "B"
+            differences.append(f"{name}: input {key} only in build {side}")
+            continue
+        if left[key] == right[key]:
+            continue
+        path_a, path_b = input_path(build_a, key), input_path(build_b, key)
+        a = normalised(path_a) if path_a else None
+        b = normalised(path_b) if path_b else None
+        if a is not None and b is not None and a == b:
+            notes.append(f"{name}: input {key} differs only in {a[1]}")
+            continue
+        differences.append(f"{name}: input {key}: A {left[key]}, B {right[key]}")
+
+
+def text_entries(entries):
+    """Entries with any path into a build folder read from build/ on."""
+    def clean(value):
+        if isinstance(value, str):
+            return BUILD_PATH.sub("build/", value)
+        if isinstance(value, (tuple, list)):
+            return tuple(clean(v) for v in value)
+        return value
+    return {key: clean(value) for key, value in entries.items()}
 
 
 def compare_maps(name, what, left, right, differences):
@@ -127,7 +212,7 @@ def main(argv):
         return 1
     build_a, build_b = argv[1], argv[2]
     names = argv[3:] or DEFAULT_NAMES
-    problems, differences = [], []
+    problems, differences, notes = [], [], []
     for name in names:
         a = load(build_a, name, problems)
         b = load(build_b, name, problems)
@@ -141,13 +226,13 @@ def main(argv):
         figures_a = {k: v for k, v in a["figures"].items() if not k.endswith("_s")}
         figures_b = {k: v for k, v in b["figures"].items() if not k.endswith("_s")}
         compare_maps(name, "figure", figures_a, figures_b, differences)
-        checks_a, checks_b = check_entries(a), check_entries(b)
+        checks_a, checks_b = text_entries(check_entries(a)), text_entries(check_entries(b))
         compare_maps(name, "check", checks_a, checks_b, differences)
-        compare_maps(name, "input", a["inputs"], b["inputs"], differences)
+        compare_inputs(name, build_a, build_b, a["inputs"], b["inputs"], differences, notes)
         print(f"{name}: verdict A {a['verdict']}, B {b['verdict']}; {len(figures_a)} figures, "
               f"{len(checks_a)} check entries, {len(a['inputs'])} inputs compared; "
               f"{len(differences) - before} differ")
-    for line in problems + differences:
+    for line in notes + problems + differences:
         print(line)
     if problems or differences:
         print(f"compare_runs: FAIL {len(problems)} unreadable, {len(differences)} differences")
