@@ -12,17 +12,20 @@ lists the runs and their commits.
 Status
 ======
 
-Release 1.0 (commit 17482fa, tag ``v1.0``, ``runs/release-1.0.rst``) does not rebuild on a slower
-machine: its ``make signoff`` there built another top, which failed sign-off. Release 1.0.1
-replaces it and is not released yet. Its design is built by run closure-10
-(``runs/closure-10.rst``): SIGNOFF PASS at ``smx_tile`` and ``spadefish_smx``, closed and after
-leakage recovery, in ``func`` and ``shift`` at SS, TT and FF, with flat timing and the scan shift
-passing on the closed and the recovered netlists, and ``[[rebuilt]]`` finding the committed LEF
-and Liberty equal to the ones built. Open before release: two clean ``make signoff`` runs of one
-commit, one of them on a loaded machine; ``signoff run --release`` passed on both recovered levels
-of closure-10's build.
-Figures below come from closure-9 (release 1.0) unless they name closure-10; the port budgets'
-clock arrivals of closure-10 differ from closure-9's by 0.1 ps at most (mean 496.4 ps at SS).
+Release 1.0.1 is commit 295a5bb (tag ``v1.0.1``, ``runs/release-1.0.1.rst``). Two ``make
+signoff`` runs of it, each from a clean checkout into an empty build folder at the same thread
+counts, one of them with the machine loaded beside it (runs closure-11 and closure-12), ended
+with every step passed and the same figures: SIGNOFF PASS at ``smx_tile`` and ``spadefish_smx``,
+closed and after leakage recovery, in ``func`` and ``shift`` at SS, TT and FF, with flat timing
+and the scan shift passing on the closed and the recovered netlists, and ``[[rebuilt]]`` finding
+the committed LEF and Liberty equal to the ones built. ``signoff run --release`` passed on both
+recovered levels of closure-11's build. Release 1.0.1 replaces release 1.0 (commit 17482fa, tag
+``v1.0``, ``runs/release-1.0.rst``), whose ``make signoff`` on a slower machine built another
+top, which failed sign-off; the RTL and function are the same.
+Figures below come from closure-9 (release 1.0) unless they name closure-10 or closure-11;
+closure-10 built release 1.0.1's design stage by stage, with the figures of closure-11 and
+closure-12, and the port budgets' clock arrivals of closure-10 differ from closure-9's by 0.1 ps
+at most (mean 496.4 ps at SS).
 
 What is delivered
 =================
@@ -56,7 +59,7 @@ flow variant ``recovered``) into ``build/handoff``:
      - the constraints of both modes, as sign-off reads them
 
 The LEF and the two Liberty views are also committed in ``handoff/`` (``make handoff-commit`` copied
-them there from closure-10's build), and the recovered top's sign-off compares the committed files
+them there from closure-10's build; closure-11 and closure-12 built them again byte for byte), and the recovered top's sign-off compares the committed files
 with the ones just built (``[[rebuilt]]``). ``make gds-summary`` writes the GDS's top cell,
 bounding box, placed macros and layers into ``build/handoff/spadefish_smx_gds.txt``; the release
 record lists closure-9's.

@@ -191,8 +191,8 @@ What this run does not show
 - ``signoff run --release`` ran on both recovered levels of this build: the tile (SIGNOFF PASS,
   29 checks) and, in a checkout of 94a2516, the top, 20:51 to 21:23 (SIGNOFF PASS, 32 checks;
   ``rebuilt``, ``frozen``, ``levels`` and ``record``, 18 of 18 figures, pass;
-  ``runs/reports/closure-10_release_spadefish_smx.txt``). Release 1.0.1 still waits for the two
-  clean runs.
+  ``runs/reports/closure-10_release_spadefish_smx.txt``). Release 1.0.1 then waited for the
+  two clean runs, which runs closure-11 and closure-12 made (``runs/release-1.0.1.rst``).
 - Routing only the nets that an ECO edit touches is the flow's path now, but no edit came, so it
   was not exercised; why it did not converge in trial closure-7 (457 violations in the first pass
   for one resized driver) was not found.

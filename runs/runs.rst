@@ -407,6 +407,29 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0
      - 0 router violations; 96 drivers resized after global routing; the ECO routed no net
      - port skew 40.3 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
+   * - closure-11 (clean run, release 1.0.1)
+     - both
+     - SIGNOFF PASS at both levels, closed and recovered; flat timing, scan shift, Vt mix,
+       leakage and hand-off views pass; ``--release`` passes on both recovered levels
+     - tile +54.1, recovered +10.2; top +34.4, recovered +10.0 (sign-off, SS)
+     - 0
+     - tile +8.4, recovered +8.6; top +3.3 closed and recovered (sign-off, FF); flat +3.3 (func,
+       FF)
+     - 0
+     - 0 router violations; 96 drivers resized after global routing; the ECO routed no net
+     - port skew 40.3 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
+   * - closure-12 (clean run on a loaded machine, release 1.0.1)
+     - both
+     - SIGNOFF PASS at both levels, closed and recovered; flat timing, scan shift, Vt mix,
+       leakage and hand-off views pass; the same figures, check items and sign-off inputs as
+       closure-11 (``make compare-runs``)
+     - tile +54.1, recovered +10.2; top +34.4, recovered +10.0 (sign-off, SS)
+     - 0
+     - tile +8.4, recovered +8.6; top +3.3 closed and recovered (sign-off, FF); flat +3.3 (func,
+       FF)
+     - 0
+     - 0 router violations; 96 drivers resized after global routing; the ECO routed no net
+     - port skew 40.3 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
 
 Records
 =======
@@ -421,6 +444,10 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``release-1.0.1.rst``: release 1.0.1 and the runs that built it, closure-11 and closure-12: two
+  clean ``make signoff`` runs of 295a5bb, the second on a loaded machine, with every step passed
+  and the same figures (``make compare-runs``), the ``--release`` runs of both recovered levels,
+  and the probe of the ECO's routing of touched nets.
 - ``closure-10.rst``: run closure-10, the design of release 1.0.1 built stage by stage: why the
   slew behind ``place11096`` missed, the long-wire resize after global routing, a routed ECO with
   no edit, both levels signed off closed and recovered, and the fallbacks taken out of the flow.
@@ -453,7 +480,7 @@ Records
 - ``spadefish_smx-route.rst``: run signoff-1, the first pass of both levels to GDS and a complete
   sign-off run, with its two stops, its failures and the rerun after the fixes.
 - ``reports/``: excerpts of the last clean run's clock and timing reports at both levels (run
-  closure-9, each file's first line naming its run), its sign-off verdict lines and the project's
+  closure-11, each file's first line naming its run), its sign-off verdict lines and the project's
   own checks, written by ``scripts/report_excerpts.sh``, and the
   verdict lines of signoff-1's rerun; each file's first line names the report and run it comes
   from.
