@@ -20,7 +20,10 @@ with every step passed and the same figures at both levels, closed and after lea
 scan shift, the Vt mix and leakage passing, and the committed hand-off views found equal by
 `[[rebuilt]]`. `signoff run --release` passed on both recovered levels of closure-11's build. Its
 flow has no fallback and no step that picks its result by time, and the slew behind `place11096`
-is repaired after global routing, so that the routed ECO routes no net.
+is repaired after global routing, so that the routed ECO routes no net. The commits after
+`295a5bb` add the release's records and the tools that compared and probed its runs
+(`make compare-runs`, `make eco-route-trial`, `make eco-route-probe`); none of them is an input
+of `make signoff`, so the README at `295a5bb` itself still calls 1.0.1 unreleased.
 
 Release 1.0 (commit `17482fa`) does not rebuild on a slower machine: a `make signoff` of it there
 let the routed ECO's routing time out, fell back to another top, and that top failed sign-off on
