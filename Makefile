@@ -363,6 +363,8 @@ PROBE_FILLERS ?= 1
 PROBE_INCREMENTAL ?= 1
 PROBE_RESIZES ?=
 PROBE_ITERATIONS ?= 1
+PROBE_NDR ?= 0
+PROBE_GUIDES ?= 0
 PROBE_CORES ?= 8
 .PHONY: eco-route-probe
 eco-route-probe: | $(TOP_RESULTS)/5_4_eco.odb
@@ -371,7 +373,8 @@ eco-route-probe: | $(TOP_RESULTS)/5_4_eco.odb
 	$(call orfs,$(TOP_CONFIG),$(abspath $(PROBE_WORK))) NUM_CORES=$(PROBE_CORES) run \
 	  RUN_SCRIPT=$(CURDIR)/scripts/eco_route_probe.tcl RUN_LOG_NAME_STEM=probe_$(PROBE_NAME) \
 	  PROBE_IN=5_4_eco PROBE_NAME=$(PROBE_NAME) PROBE_FILLERS=$(PROBE_FILLERS) \
-	  PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_RESIZES='$(PROBE_RESIZES)' PROBE_ITERATIONS=$(PROBE_ITERATIONS)
+	  PROBE_INCREMENTAL=$(PROBE_INCREMENTAL) PROBE_RESIZES='$(PROBE_RESIZES)' PROBE_ITERATIONS=$(PROBE_ITERATIONS) \
+	  PROBE_NDR=$(PROBE_NDR) PROBE_GUIDES=$(PROBE_GUIDES)
 	grep '^PROBE' $(PROBE_WORK)/logs/asap7/spadefish_smx/base/probe_$(PROBE_NAME).log
 
 # Trial of the flow's own ECO routing (flow/spadefish_smx/eco_route.tcl, with the flow's settings)

@@ -10,6 +10,11 @@
 #                      eco_route.tcl does; 0: detailed routing straight on the database as read
 #   PROBE_RESIZES      pairs of instance and master to resize (empty: no edit), whose nets lose
 #                      their wires, as in eco_route.tcl
+#   PROBE_NDR          1: untouched nets with a non-default rule (the clock trees' roots) route
+#                      under the default rule, so that the router judges their kept wires by the
+#                      rules they were drawn with; 0: as read
+#   PROBE_GUIDES       1: untouched nets lose their global-routing guides before detailed
+#                      routing; 0: as read
 # It then reads the router's report and prints, by violation type, how many violations lie on a
 # touched net and how many on nets that no edit touched, with the distance of the latter from the
 # touched nets' pins. It writes no database. Every line it prints starts with 'PROBE'.
@@ -20,7 +25,7 @@ load_design $::env(PROBE_IN).odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 puts "PROBE input $::env(PROBE_IN).odb fillers $::env(PROBE_FILLERS) incremental $::env(PROBE_INCREMENTAL)\
- resizes {$::env(PROBE_RESIZES)} iterations $::env(PROBE_ITERATIONS)"
+ resizes {$::env(PROBE_RESIZES)} iterations $::env(PROBE_ITERATIONS) ndr $::env(PROBE_NDR) guides $::env(PROBE_GUIDES)"
 
 if {$::env(PROBE_FILLERS)} {
   remove_fillers
@@ -85,12 +90,49 @@ if {$::env(PROBE_INCREMENTAL)} {
   global_route -end_incremental
 }
 
+set rules 0
+set guides 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  if {$::env(PROBE_NDR) && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+  if {$::env(PROBE_GUIDES) && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr guides
+  }
+}
+puts "PROBE untouched nets routed under the default rule: $rules, untouched nets without guides: $guides"
+
+# Size of each untouched net's wire encoding (entries and shapes), to count those that the router
+# changes
+set lengths [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    dict set lengths [$net getName] [list [[$net getWire] length] [[$net getWire] count]]
+  }
+}
+
 set report $::env(REPORTS_DIR)/probe_$::env(PROBE_NAME)_drc.rpt
 file delete -force $report
 set start [clock seconds]
 # The router's passes are numbered from 0, and -droute_end_iter names the last one
 detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$::env(PROBE_ITERATIONS) - 1}]
 puts "PROBE detailed routing of $::env(PROBE_ITERATIONS) passes took [expr {[clock seconds] - $start}] s"
+set changed 0
+set lost 0
+dict for {name length} $lengths {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    incr lost
+  } elseif {[list [$wire length] [$wire count]] ne $length} {
+    incr changed
+  }
+}
+puts "PROBE untouched nets with wires: [dict size $lengths], of which the router changed the wire encoding of $changed and left $lost without wires; design routed: [design_is_routed]"
 
 # The report: 'violation type:' opens an entry, 'srcs:' names its nets, 'bbox =' its box
 set entries {}

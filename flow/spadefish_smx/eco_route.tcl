@@ -97,72 +97,9 @@ if {[env_var_equals ECO_ROUTE_ALL 1]} {
     }
   }
 }
-set destroyed 0
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO route: [dict size $nets] nets to route again, $destroyed wires removed, $moved old cells resized or moved"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)]
-foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend route_args $flag $::env($variable)
-  }
-}
-# The router can stop on a pin that has no access point, on a net that no edit touched ('signoff
-# help closing': DRT-1231): that net loses its wires too, and routing starts again, at most
-# ECO_ROUTE_RETRIES times.
-set retries 0
-while {1} {
-  file delete -force $drc_report
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![regexp {Pin (\S+) does not have access point} $text -> pin_name] || $retries >= $::env(ECO_ROUTE_RETRIES)} {
-    error "ECO route: detailed routing stopped: $message"
-  }
-  incr retries
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO route: no instance for the pin $pin_name that has no access point"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL"} {
-    error "ECO route: the pin $pin_name that has no access point has no net"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "ECO route: $pin_name had no access point; net [$net getName] loses its wires, routing again (retry $retries)"
-}
-if {![design_is_routed]} {
-  error "ECO route: the design has unrouted nets"
-}
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $file
-}
-puts "ECO route: $violations routing violations left"
-if {$violations > 0} {
-  error "ECO route: $violations routing violations left"
-}
+puts "ECO route: $moved old cells resized or moved"
+source $::env(TOP_FLOW_DIR)/route_touched.tcl
+route_touched $nets $::env(ECO_ROUTE_END_ITERATION) $::env(ECO_ROUTE_RETRIES) $::env(REPORTS_DIR)/5_eco_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill and supplies
