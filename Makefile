@@ -12,11 +12,12 @@ SIGNOFF_TOP_CORES ?= 14
 
 include flow/smx_tile.mk
 include flow/spadefish_smx.mk
+include eco/eco.mk
 
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top function-eco cone-diff-fault tile-gpl early-tile early-top floorplan-check-fault floorplan-check
 
 model-test:
 	python3 model/test_model.py
@@ -78,7 +79,7 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
 
 # Sign-off of both levels, closed and then recovered, the project's own checks and the hand-off
-# views
+# views, and then release 1.1 by its ECO on the recovered top (make signoff-eco, eco/eco.mk)
 # Each level's runs record their figures in runs/signoff.csv (--record), which is then committed;
 # the recovered level's run comes last. Every step runs, and the target fails at the end if any
 # of them failed. The tile's sign-off, its recovery and the recovered tile's sign-off run beside
@@ -123,6 +124,7 @@ signoff:
 	for step in $(AFTER_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed signoff-eco"; \
 	if [ -f build/signoff/failed_steps ]; then failed="$$failed $$(tr '\n' ' ' < build/signoff/failed_steps)"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

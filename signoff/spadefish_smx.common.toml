@@ -1,5 +1,5 @@
-# spadefish_smx: the implementation side of its sign-off that the closed and the recovered top share
-design = "designs/spadefish_smx.json"
+# spadefish_smx: the implementation side of its sign-off that the closed and the recovered top and
+# release 1.1 share (each names its own design file)
 patience = 4
 
 [[mode]]

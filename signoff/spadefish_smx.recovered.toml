@@ -4,6 +4,8 @@
 name = "spadefish_smx"
 include = ["signoff/spadefish_smx.limits.toml", "signoff/spadefish_smx.bumps.toml", "signoff/spadefish_smx.common.toml"]
 
+design = "designs/spadefish_smx.json"
+
 [files]
 synth = "build/spadefish_smx/results/asap7/spadefish_smx/base/1_2_yosys.v"
 odb = "build/spadefish_smx/results/asap7/spadefish_smx/recovered/6_final.odb"

@@ -1,6 +1,8 @@
 # spadefish_smx: implementation side of its sign-off, for the closed top (before leakage recovery)
 include = ["signoff/spadefish_smx.limits.toml", "signoff/spadefish_smx.bumps.toml", "signoff/spadefish_smx.common.toml"]
 
+design = "designs/spadefish_smx.json"
+
 [files]
 synth = "build/spadefish_smx/results/asap7/spadefish_smx/base/1_2_yosys.v"
 odb = "build/spadefish_smx/results/asap7/spadefish_smx/base/6_final.odb"
