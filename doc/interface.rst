@@ -324,6 +324,10 @@ Registers
 The registers are on ``clk`` and reset by ``rst_n``. Bits not listed read as 0 and ignore writes.
 Addresses not listed read as 0 and ignore writes.
 
+The map below is that of release 1.1. Releases 1.0 and 1.0.1 have the same map without DUPLICATE,
+so in them 0x1C is an address not listed and reads 0. Their ID reads 0x534D5801. The low byte of
+ID is the revision, and software reads it to tell release 1.1 from 1.0.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 14 14 14 50
@@ -336,8 +340,8 @@ Addresses not listed read as 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x534D5801
-     - block identifier
+     - 0x534D5802
+     - block identifier, [7:0] revision
    * - 0x04
      - CONTROL
      - RW
@@ -369,6 +373,11 @@ Addresses not listed read as 0 and ignore writes.
      - RO, write clears
      - 0
      - [31:0] words taken on the statistics port
+   * - 0x1C
+     - DUPLICATE
+     - RO
+     - 0
+     - [6:0] row and [7] half of the beat that set ERROR.duplicate, [8] valid (release 1.1)
 
 CONTROL.pause stops a new key tile from starting its buffer read. A key tile whose read has started
 completes, and the score port keeps taking beats until both sets are full. Clearing pause lets the
@@ -380,6 +389,12 @@ ERROR bits are sticky and are cleared by writing 1 to them. ERROR.nan and ERROR.
 chunk holding a NaN or a positive infinity is read from the buffer, not when the beat is taken.
 ERROR.duplicate is set when a beat is taken for a ``(row, half)`` that the current key tile has
 already written.
+
+DUPLICATE tells software which beat set ERROR.duplicate. It is loaded with that beat's row and
+half, and with valid at 1, when a duplicate beat is taken while ERROR.duplicate is 0. It then holds
+while the bit stays 1, and later duplicates do not overwrite it. A write of 1 to ERROR.duplicate
+clears DUPLICATE together with the bit. DUPLICATE reads 0 after ``rst_n``, and its valid bit
+always reads the same as ERROR.duplicate.
 
 The counters are 32 bits and wrap. A write of any value clears a counter.
 
@@ -395,7 +410,8 @@ Where requests meet
    * - A ``(row, half)`` is sent twice in one key tile
      - The later beat overwrites the earlier one. The key tile still closes at its 256th beat, so
        one address was not written and keeps the data of the last key tile written to that set
-       (undefined after power-up). Its P beat still leaves in address order. ERROR.duplicate is set.
+       (undefined after power-up). Its P beat still leaves in address order. ERROR.duplicate is set,
+       and in release 1.1 DUPLICATE names the later beat unless ERROR.duplicate was already 1.
    * - ``score_first`` or ``score_last`` changes within a key tile
      - The values of the key tile's first beat are used and the later values are ignored.
    * - The key tile after one with ``score_last`` lacks ``score_first``
@@ -413,6 +429,9 @@ Where requests meet
        sets are full.
    * - A clearing write to ERROR and a hardware set of the same bit at one edge
      - The bit is 1 afterwards, because the hardware set wins.
+   * - A write of 1 to ERROR.duplicate and a new duplicate beat at one edge (release 1.1)
+     - ERROR.duplicate is 1 afterwards, as above, and DUPLICATE holds the row and half of the new
+       beat.
    * - A counter write and a counter increment at one edge
      - The counter is 0 afterwards, because the clearing write wins.
    * - A register access while ``rst_n`` is asserted

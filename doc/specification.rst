@@ -470,6 +470,28 @@ The first key tile after a core reset is treated as a first key tile, whatever `
 says, and its P beats carry ``p_first = 1``. The banks are not cleared by reset, so this keeps
 their contents out of the merge.
 
+Error registers
+===============
+
+ERROR holds three sticky bits, and the register map is given in the Interface document, section
+"Registers". ERROR.nan and ERROR.inf are set when a chunk holding a NaN or a positive infinity is
+read from the buffer. The score input sets ERROR.duplicate when it takes a beat for a
+``(row, half)`` that the current key tile has already written.
+
+Release 1.1 adds one register, DUPLICATE at 0x1C, so that software can find the beat that set
+ERROR.duplicate. The score input passes the row and half of each beat it writes to the register
+file, and DUPLICATE takes them, with its valid bit at 1, when the beat is a duplicate while
+ERROR.duplicate is 0. While the bit stays 1 the register holds, and later duplicates do not
+overwrite it. A write of 1 to ERROR.duplicate clears the register with the bit. When that write
+meets a new duplicate at one edge, the hardware set wins for the bit, as it does for every error
+bit, and DUPLICATE takes the new beat. Its valid bit therefore always equals ERROR.duplicate.
+DUPLICATE reads 0 after ``rst_n``. In releases 1.0 and 1.0.1 the address 0x1C is not mapped and
+reads 0, like every address that the map does not list.
+
+ID reads 0x534D5802 in release 1.1 and 0x534D5801 in 1.0 and 1.0.1. Its low byte is the revision,
+which lets software tell 1.1 from 1.0. Nothing else changes in 1.1. The ports, the pins, the
+outline, the tile and every other register are those of release 1.0.1.
+
 Resets
 ======
 
