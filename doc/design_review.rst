@@ -324,3 +324,80 @@ the run that shows the result.
      - Closed: closure-1 ran no recovery; trial vt-tile-2 ran it on closure-1's tile.
        The recovered levels are finished in a flow variant of their own and signed off under the levels' names against the closed layouts (``[frozen]``); ``make signoff`` now runs closure and recovery in one pass. Trial vt-tile-3: the recovered tile SIGNOFF PASS, also with ``--release``; trial vt-top-5 ran the top's recovery and every recovered step on closure-2's top, which is not closed (``runs/leakage-recovery.rst``).
        In closure-9 both recovered levels end SIGNOFF PASS under the levels' names, with ``frozen`` passing (0 cells moved, 14,201 and 32,582 resized), and ``--release`` passes on both (``runs/release-1.0.rst``).
+
+Release 1.1
+===========
+
+The cases of the DUPLICATE register and of the new ID value are listed the same way. The runs
+named are runs of the 1.1 bench, the patched copy that ``make eco-sources`` builds in
+``build/eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 17 26 7 25 20
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A later duplicate overwrites DUPLICATE.
+     - A key tile repeats (40, 1) and then (0, 0) while ERROR.duplicate stays set. A register
+       loaded by every duplicate names (0, 0), so software finds the last fault, not the first.
+     - minor
+     - DUPLICATE loads only while ERROR.duplicate is 0, apart from the clearing edge of E2.
+     - error_edge run: in the sweep of key tile 3 the repeat of (0, 0) arrives over the repeat
+       before it, and DUPLICATE must keep the earlier beat
+   * - E2
+     - A clearing write that meets a new duplicate at one edge leaves DUPLICATE empty or stale.
+     - DUPLICATE holds one repeat, and the write of 1 to ERROR.duplicate lands on the edge where
+       the next repeat sets the bit. The bit stays 1, but a register that lets the clear win, or
+       loads only while the bit is 0, reads 0 or the old beat.
+     - minor
+     - The set wins for the register as for the bit, and DUPLICATE takes the new beat.
+     - error_edge run: the 12 clear trials of key tile 2 around the edge of the access, with
+       DUPLICATE read after each, and in each sweep key tile a clear placed on the edge of a repeat
+       while DUPLICATE still holds the repeat before it
+   * - E3
+     - DUPLICATE does not load at the edge of the bit.
+     - A register loaded from a delayed copy of the duplicate pulse reads 0 for a cycle after
+       ERROR.duplicate reads 1, and a clear in that cycle leaves it set with the bit clear.
+     - minor
+     - DUPLICATE and ERROR.duplicate load at the same edge.
+     - error_edge run: in each sweep key tile DUPLICATE is read at the edge of the access for a
+       repeat that sets the bit one edge earlier and for one that sets it at that edge
+   * - E4
+     - The fields of DUPLICATE are not in the order of the buffer address.
+     - The buffer address is ``{row, half}`` and DUPLICATE is ``{valid, half, row}``. A register
+       loaded straight from the address reads (9, 1) as 0x113 instead of 0x189.
+     - minor
+     - The fields are placed as the specification gives them.
+     - error_edge run, where every (row, half) passes through DUPLICATE once in the sweep, and the
+       specials, regs and core_reset runs
+   * - E5
+     - A reset does not reach DUPLICATE, or ``reg_rst_n`` disturbs it.
+     - ``rst_n`` is asserted in mid-traffic after a repeat. A register behind a clock gate that the
+       reset does not open keeps the old beat, and the first read after the release returns it.
+     - minor
+     - DUPLICATE is reset by ``rst_n`` like ERROR and does not see ``reg_rst_n``.
+     - core_reset run (a repeat planted in the key tile that the reset aborts, a read of DUPLICATE
+       acknowledged when ``rst_n`` falls, a read from the first ``reg_clk`` cycle after the release
+       that must give 0), regs run (``rst_n`` at idle), reg_reset run (DUPLICATE kept across
+       ``reg_rst_n`` and read from the first ``reg_clk`` cycle after its release)
+   * - E6
+     - Other writes clear DUPLICATE, or a write of 1 to ERROR.duplicate does not.
+     - A clear that misses DUPLICATE leaves it valid with the bit at 0. A write of ERROR with bit 2
+       at 0, or a write to 0x1C itself, that clears or loads DUPLICATE loses the first fault.
+     - minor
+     - Only a write of 1 to ERROR.duplicate clears DUPLICATE, which is read-only.
+     - specials and error_edge runs (DUPLICATE read after each clear), regs run (writes to 0x1C
+       at reset and with DUPLICATE set, a write of ERROR with bit 2 at 0, and the unmapped
+       addresses around 0x1C read while DUPLICATE is set)
+   * - E7
+     - Software cannot tell release 1.1 from 1.0.
+     - ID reads 0x534D5801 in both.
+     - minor
+     - ID reads 0x534D5802, whose low byte is the revision.
+     - regs and reg_reset runs
