@@ -46,7 +46,7 @@ ECO_LOGS = $(TOP_WORK)/logs/asap7/spadefish_smx/v1_1
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*))
 
-.PHONY: eco-diff eco-route eco-finish eco
+.PHONY: eco-diff eco-route eco-timing eco-finish eco
 
 eco-diff:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
@@ -65,25 +65,44 @@ eco-route: | $(TOP_VT_RESULTS)/6_final.odb
 	test -s $(ECO_RESULTS)/eco_patch.json
 	cp $(TOP_VT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(TOP_VT_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	rm -f $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/5_1_eco_routed.odb $(ECO_RESULTS)/5_route.odb
 	status=0; timeout -k 60 $(ECO_ROUTE_GUARD_SECONDS) $(ECO_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run \
 	    RUN_SCRIPT=$(ECO_DIR)/patch_database.tcl RUN_LOG_NAME_STEM=eco_patch \
 	    ECO_IN=6_0_start ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_PREFIX=eco11 \
-	    ECO_RECORD=$(ECO_REPORTS)/eco_record.txt ECO_PATCHED=5_0_patched ECO_OUT=5_route \
+	    ECO_RECORD=$(ECO_REPORTS)/eco_record.txt ECO_PATCHED=5_0_patched ECO_OUT=5_1_eco_routed \
 	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) || status=$$?; \
 	if [ $$status -eq 124 ]; then \
 	  echo "ECO patch: stopped by the guard after $(ECO_ROUTE_GUARD_SECONDS) s; the stage fails (eco_patch.log)"; exit 1; \
 	elif [ $$status -ne 0 ]; then \
 	  echo "ECO patch: failed with exit code $$status; the stage fails (eco_patch.log)"; exit 1; \
 	fi
-	test -s $(ECO_RESULTS)/5_route.odb
-	cp $(TOP_VT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	test -s $(ECO_RESULTS)/5_1_eco_routed.odb
+	cp $(TOP_VT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_eco_routed.sdc
 	grep -E '^ECO (patch|route)|Number of violations|DRT-1231' $(ECO_LOGS)/eco_patch.log
+	python3 $(ECO_DIR)/chain_record.py $(TOP_REPORTS)/scan_chains.txt $(ECO_REPORTS)/eco_record.txt \
+	  $(ECO_REPORTS)/scan_chains.txt
 
+# Setup on the routed ECO by faster flavours of its own cells alone (eco/eco_timing.tcl), with the
+# closed top's ECO margins: a path under 5 ps swaps, and a swap keeps 15 ps of hold on its cell
+ECO_CELLS = eco11_* u_reg_file.duplicate* u_score_input.dup_addr*
+
+eco-timing: | $(ECO_RESULTS)/5_1_eco_routed.odb
+	rm -f $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(ECO_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing \
+	  ECO_IN=5_1_eco_routed ECO_OUT=5_route ECO_CELLS='$(ECO_CELLS)' \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD)
+	test -s $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/5_1_eco_routed.sdc $(ECO_RESULTS)/5_route.sdc
+	grep -E '^ECO timing|^ECO_timing' $(ECO_LOGS)/eco_timing.log
+
+# The finish as for the recovered top, and the nets that differ from 1.0.1's, by cause
 eco-finish: | $(ECO_RESULTS)/5_route.odb
 	$(call top_finish_in,$(ECO_FLOW),$(ECO_RESULTS),$(TOP_WORK)/reports/spadefish_smx_v1_1.png)
+	python3 $(ECO_DIR)/net_changes.py $(TOP_VT_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  $(ECO_REPORTS)/eco_record.txt > $(ECO_REPORTS)/net_changes.txt
+	tail -n 1 $(ECO_REPORTS)/net_changes.txt
 
-eco: eco-synth eco-diff eco-route eco-finish
+eco: eco-synth eco-diff eco-route eco-timing eco-finish
 
 # Sign-off of 1.1, its hand-off views and the project's own checks on it
 ECO_HANDOFF = build/handoff_v1_1

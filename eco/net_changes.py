@@ -2,9 +2,10 @@
 """Nets whose connections or wires differ between two DEF files of one design, by cause.
 
 The ECO's record (eco/patch_database.tcl) lists the nets it touched and those it routed again
-because the router stopped on a pin without access point. Every other net that differs is a
-neighbour that the router moved. Prints one line a net and a summary, and fails on an unread
-NETS section.
+because the router stopped on a pin without access point. New nets and the nets of removed gates
+count as touched. Every other net that differs is a neighbour that the router moved. Prints one
+line a net and a summary, counted as sign-off counts nets_rerouted, and fails on an unread NETS
+section.
 """
 
 import argparse
@@ -56,6 +57,7 @@ def main():
         return 1
 
     counts = {"touched": 0, "access": 0, "neighbour": 0}
+    states = {"new": 0, "removed": 0, "changed": 0}
     for name in sorted(set(start) | set(final)):
         before = start.get(name)
         after = final.get(name)
@@ -67,19 +69,18 @@ def main():
             state = "removed"
         else:
             state = "changed"
-        if name in touched or before is None:
+        if name in touched or state != "changed":
             cause = "touched"
         elif name in access:
             cause = "access"
         else:
             cause = "neighbour"
-        if after is not None:
-            counts[cause] += 1
+        states[state] += 1
+        counts[cause] += 1
         print(f"net {name} {state} {cause}")
-    rerouted = sum(counts.values())
-    print(f"net_changes: {rerouted} nets of the final layout differ from the start: "
-          f"{counts['touched']} touched by the ECO, {counts['access']} for a pin without access point, "
-          f"{counts['neighbour']} neighbours moved by the router")
+    print(f"net_changes: {sum(states.values())} nets differ ({states['new']} new, {states['removed']} removed, "
+          f"{states['changed']} changed): {counts['touched']} touched by the ECO, {counts['access']} routed "
+          f"again for a pin without access point, {counts['neighbour']} neighbours moved by the router")
     return 0
 
 

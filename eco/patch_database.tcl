@@ -264,6 +264,89 @@ dict for {net driver} $drivers {
   dict set net_of $net [odb::dbNet_create $block ${prefix}_net_[incr net_index]]
 }
 
+set touched [dict create]
+
+# Changed endpoints move to the copied logic
+set old_nets {}
+dict for {endpoint net} [dict get $patch changed_endpoints] {
+  lassign [split $endpoint /] inst_name pin
+  set iterm [[$block findInst [db_name $inst_name]] findITerm $pin]
+  set old_net [$iterm getNet]
+  set new_net [dict get $net_of $net]
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend old_nets $old_net
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$new_net getName] $new_net
+}
+
+# Dead gates swept
+# The work list holds net names, since a destroyed net's handle must not be used again. The nets
+# that fed a removed gate and stay are its taps on the leaves' buffer trees, which the new gates
+# take again where they can, so that those trees keep about the loads they were timed with.
+set removed {}
+set freed_candidates {}
+set work [lmap net $old_nets {$net getName}]
+while {[llength $work] > 0} {
+  set net [$block findNet [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set live [expr {[llength [$net getBTerms]] > 0}]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set live 1
+    }
+  }
+  if {$live || $driver eq ""} {
+    continue
+  }
+  if {[regexp {^(SDF|DFF|ICG|DLL)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  set inputs {}
+  set outputs_live 0
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$other getName] ne [$net getName]} {
+        set outputs_live 1
+      }
+    } else {
+      lappend inputs [$other getName]
+    }
+  }
+  if {$outputs_live} {
+    continue
+  }
+  lappend removed [$driver getName]
+  dict unset touched [$net getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    dict set touched $input [$block findNet $input]
+    lappend work $input
+  }
+  lappend freed_candidates {*}$inputs
+}
+set freed [dict create]
+foreach name $freed_candidates {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set freed $name 1
+  }
+}
+note "dead gates swept: [llength $removed], taps freed: [dict size $freed]"
+foreach name [lsort -dictionary $removed] {
+  puts $record "removed $name"
+}
+
 # The nets in a driver's buffer tree, for a load to take the nearest
 proc buffer_tree {net} {
   set nets [list $net]
@@ -301,7 +384,7 @@ proc net_point {net} {
 
 set tie_nets [dict create]
 proc leaf_net {net point} {
-  global leaf_terms net_of block db prefix tie_nets created
+  global leaf_terms net_of block db prefix tie_nets created freed
   if {[dict exists $net_of $net]} {
     return [dict get $net_of $net]
   }
@@ -328,9 +411,20 @@ proc leaf_net {net point} {
       return [[lindex $term 1] getNet]
     }
     inst {
+      # A tap that a removed gate freed comes first, else the nearest net of the tree
+      set tree [buffer_tree [[lindex $term 2] getNet]]
+      set taps {}
+      foreach candidate $tree {
+        if {[dict exists $freed [$candidate getName]]} {
+          lappend taps $candidate
+        }
+      }
+      if {[llength $taps] == 0} {
+        set taps $tree
+      }
       set best ""
       set best_distance -1
-      foreach candidate [buffer_tree [[lindex $term 2] getNet]] {
+      foreach candidate $taps {
         set d [distance [net_point $candidate] $point]
         if {$best_distance < 0 || $d < $best_distance} {
           set best $candidate
@@ -343,14 +437,23 @@ proc leaf_net {net point} {
 }
 
 # Connections of the copied gates
-set touched [dict create]
+# A gate that reads leaves moves toward its taps, halfway for a single one, so that the old net
+# drives a short wire and the new gate the long one.
 dict for {name gate} $gates {
   set inst [dict get $inst_of $name]
   set point [center $inst]
+  set points [list $point]
   dict for {pin net} [dict get $gate pins] {
     set db_net [leaf_net $net $point]
     [$inst findITerm $pin] connect $db_net
     dict set touched [$db_net getName] $db_net
+    if {![dict exists $net_of $net] && [dict exists $leaf_terms $net] && [lindex [dict get $leaf_terms $net] 0] eq "inst"} {
+      lappend points [net_point $db_net]
+    }
+  }
+  if {[llength $points] > 1} {
+    lassign [mean $points] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
   }
 }
 
@@ -498,76 +601,6 @@ foreach inst $created {
   }
 }
 
-# Changed endpoints move to the copied logic
-set old_nets {}
-dict for {endpoint net} [dict get $patch changed_endpoints] {
-  lassign [split $endpoint /] inst_name pin
-  set iterm [[$block findInst [db_name $inst_name]] findITerm $pin]
-  set old_net [$iterm getNet]
-  set new_net [leaf_net $net [center [$iterm getInst]]]
-  $iterm disconnect
-  $iterm connect $new_net
-  lappend old_nets $old_net
-  dict set touched [$old_net getName] $old_net
-  dict set touched [$new_net getName] $new_net
-}
-
-# Dead gates swept
-# The work list holds net names, since a destroyed net's handle must not be used again.
-set removed {}
-set work [lmap net $old_nets {$net getName}]
-while {[llength $work] > 0} {
-  set net [$block findNet [lindex $work 0]]
-  set work [lrange $work 1 end]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set live [expr {[llength [$net getBTerms]] > 0}]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      set live 1
-    }
-  }
-  if {$live || $driver eq ""} {
-    continue
-  }
-  if {[regexp {^(SDF|DFF|ICG|DLL)} [[$driver getMaster] getName]] || [[$driver getMaster] isBlock]} {
-    continue
-  }
-  set inputs {}
-  set outputs_live 0
-  foreach iterm [$driver getITerms] {
-    set other [$iterm getNet]
-    if {$other eq "NULL" || [$other isSpecial]} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      if {[$other getName] ne [$net getName]} {
-        set outputs_live 1
-      }
-    } else {
-      lappend inputs [$other getName]
-    }
-  }
-  if {$outputs_live} {
-    continue
-  }
-  lappend removed [$driver getName]
-  dict unset touched [$net getName]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    dict set touched $input [$block findNet $input]
-    lappend work $input
-  }
-}
-note "dead gates swept: [llength $removed]"
-foreach name [lsort -dictionary $removed] {
-  puts $record "removed $name"
-}
 
 # Supplies of the new cells
 global_connect
@@ -620,7 +653,8 @@ foreach name [lsort -dictionary [dict keys $touched_signal]] {
   puts $record "touched $name"
 }
 source $::env(TOP_FLOW_DIR)/route_touched.tcl
-set access_nets [route_touched $touched_signal $::env(ECO_ROUTE_END_ITERATION) 3 $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set access_nets [route_touched $touched_signal $::env(ECO_ROUTE_END_ITERATION) 3 $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  $::env(RESULTS_DIR)/$::env(ECO_IN).odb]
 foreach name $access_nets {
   puts $record "access $name"
 }

@@ -22,7 +22,20 @@ lib = { slow = "build/smx_tile/views_recovered/smx_tile_slow.lib", typical = "bu
 [frozen]
 start = "build/spadefish_smx/results/asap7/spadefish_smx/recovered/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.1 is a base-layer ECO on release 1.0.1's recovered top: new and changed logic is added as new cells placed around the locked old ones, the old logic that the change leaves dead is removed, and every other cell, pin and the outline stay"
+except = [
+  # the 17 new flops of DUPLICATE and of the duplicate beat's address, each on a leaf of its own
+  # clock gate's tree (the error and write gates); the clock tree gains them as sinks
+  "u_reg_file.duplicate*",
+  "u_score_input.dup_addr*",
+  # the gates of 1.0.1's read-data cones of bits 0 to 8 that the patch leaves dead, 29 from
+  # synthesis and 6 repair buffers, swept by eco/patch_database.tcl (its record lists them)
+  "_22095_", "_22096_", "_22100_", "_22101_", "_22105_", "_22106_", "_22108_", "_22111_",
+  "_22112_", "_22117_", "_22118_", "_22123_", "_22124_", "_22127_", "_22131_", "_22132_",
+  "_22133_", "_22135_", "_22136_", "_22137_", "_22139_", "_22140_", "_22141_", "_22143_",
+  "_22144_", "_22147_", "_22148_", "_22150_", "_22151_",
+  "place8107", "place8108", "place10719", "place10997", "place10998", "place10999",
+]
+reason = "release 1.1 is a base-layer ECO on release 1.0.1's recovered top: the new registers and the copied cones of the changed read-data bits are new cells placed around the locked old ones, the old gates that the change leaves dead are removed, and every other cell, pin and the outline stay"
 
 # The hand-off views committed in handoff/v1_1 (make handoff-v1_1-commit) against the ones that
 # make handoff-v1_1 has just built from this layout

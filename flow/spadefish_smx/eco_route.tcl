@@ -99,7 +99,8 @@ if {[env_var_equals ECO_ROUTE_ALL 1]} {
 }
 puts "ECO route: $moved old cells resized or moved"
 source $::env(TOP_FLOW_DIR)/route_touched.tcl
-route_touched $nets $::env(ECO_ROUTE_END_ITERATION) $::env(ECO_ROUTE_RETRIES) $::env(REPORTS_DIR)/5_eco_drc.rpt
+route_touched $nets $::env(ECO_ROUTE_END_ITERATION) $::env(ECO_ROUTE_RETRIES) $::env(REPORTS_DIR)/5_eco_drc.rpt \
+  $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill and supplies

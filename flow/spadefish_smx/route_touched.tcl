@@ -1,10 +1,11 @@
 # Routing of the nets that an ECO touched, on a routed database whose incremental global routing
 # was opened before the edits (global_route -start_incremental)
 #
-# route_touched NETS END_ITERATION RETRIES REPORT destroys the wires of NETS (a dict of name and
-# dbNet), closes incremental global routing, and routes in detail. It returns the names of the
+# route_touched NETS END_ITERATION RETRIES REPORT START destroys the wires of NETS (a dict of name
+# and dbNet), closes incremental global routing, and routes in detail. It returns the names of the
 # nets whose wires it also destroyed because the router stopped on one of their pins without an
 # access point (DRT-1231). It fails on any other stop, on unrouted nets and on any violation left.
+# START is the database file that the session read.
 #
 # The clock trees' root nets carry a non-default rule (double spacing), and the router reads their
 # kept wires back and judges them by that rule. Probe resize1 (closure-7's edit on 5_4_eco.odb)
@@ -14,8 +15,27 @@
 # eco_route_touched). With those nets under the default rule, probe ndr1 read none. Untouched
 # nets therefore route under the default rule, and get their own rule back before the database
 # is written.
+#
+# The router writes every such net back under the default rule, with the same shapes: 224 of the
+# 225 in the first routing of release 1.1, which sign-off then counts as rerouted. A held net
+# whose shapes the router kept gets its wire from START again, so that only nets the router
+# really moved differ.
 
-proc route_touched {nets end_iteration retries report} {
+# A wire's shapes as the router encodes them, without the rule marks: the default-rule flag on
+# points and vias, and the entries that name a non-default rule
+proc wire_shapes {wire} {
+  set shapes {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    set opcode [$wire getOpcode $i]
+    if {$opcode == 131} {
+      continue
+    }
+    lappend shapes [expr {$opcode & ~64}] [$wire getData $i]
+  }
+  return $shapes
+}
+
+proc route_touched {nets end_iteration retries report start} {
   set block [ord::get_db_block]
 
   set held {}
@@ -77,9 +97,28 @@ proc route_touched {nets end_iteration retries report} {
     puts "ECO route: $pin_name had no access point; net [$net getName] loses its wires, routing again (retry [llength $access_nets])"
   }
 
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $start
+  set start_block [[$start_db getChip] getBlock]
+  set kept 0
+  set moved {}
   foreach {net rule} $held {
     $net setNonDefaultRule $rule
+    set start_net [$start_block findNet [$net getName]]
+    set wire [$net getWire]
+    if {$start_net eq "NULL" || [$start_net getWire] eq "NULL" || $wire eq "NULL"} {
+      error "ECO route: held net [$net getName] has no wire to compare"
+    }
+    if {[wire_shapes $wire] ne [wire_shapes [$start_net getWire]]} {
+      lappend moved [$net getName]
+      continue
+    }
+    odb::dbWire_destroy $wire
+    [odb::dbWire_create $net] append [$start_net getWire]
+    incr kept
   }
+  odb::dbDatabase_destroy $start_db
+  puts "ECO route: $kept held nets get their wires from [file tail $start] again, [llength $moved] were moved: $moved"
 
   if {![design_is_routed]} {
     error "ECO route: the design has unrouted nets"
