@@ -59,6 +59,8 @@ eco-diff:
 # pinned to the top's routing thread count, and the finish as for the recovered top. A failure of
 # the session, a routing miss or the guard fails the stage.
 ECO_ROUTE_END_ITERATION = 20
+# A copied gate further than this from its tap on an old net reads it through a buffer of its own
+ECO_TAP_REACH = 20
 ECO_ROUTE_GUARD_SECONDS = 14400
 
 eco-route: | $(TOP_VT_RESULTS)/6_final.odb
@@ -70,7 +72,7 @@ eco-route: | $(TOP_VT_RESULTS)/6_final.odb
 	    RUN_SCRIPT=$(ECO_DIR)/patch_database.tcl RUN_LOG_NAME_STEM=eco_patch \
 	    ECO_IN=6_0_start ECO_PATCH=$(ECO_RESULTS)/eco_patch.json ECO_PREFIX=eco11 \
 	    ECO_RECORD=$(ECO_REPORTS)/eco_record.txt ECO_PATCHED=5_0_patched ECO_OUT=5_1_eco_routed \
-	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) || status=$$?; \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_TAP_REACH=$(ECO_TAP_REACH) || status=$$?; \
 	if [ $$status -eq 124 ]; then \
 	  echo "ECO patch: stopped by the guard after $(ECO_ROUTE_GUARD_SECONDS) s; the stage fails (eco_patch.log)"; exit 1; \
 	elif [ $$status -ne 0 ]; then \

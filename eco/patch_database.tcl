@@ -437,25 +437,41 @@ proc leaf_net {net point} {
 }
 
 # Connections of the copied gates
-# A gate that reads leaves moves toward its taps, halfway for a single one, so that the old net
-# drives a short wire and the new gate the long one.
+# A gate further than ECO_TAP_REACH um from its tap on a leaf's tree reads it through a buffer of
+# its own placed at the tap's driver, so that the old net drives a short wire and the buffer the
+# long one. The first routing of 1.1 hung the wire to the status compare on u_p_output's pointer
+# tree and cost three g_bank paths up to 16 ps.
+set tap_reach [expr {$::env(ECO_TAP_REACH) * $unit}]
+set tap_buffers [dict create]
 dict for {name gate} $gates {
   set inst [dict get $inst_of $name]
   set point [center $inst]
-  set points [list $point]
   dict for {pin net} [dict get $gate pins] {
     set db_net [leaf_net $net $point]
+    if {![dict exists $net_of $net] && [lindex [dict get $leaf_terms $net] 0] eq "inst"} {
+      set tap_point [net_point $db_net]
+      if {[distance $tap_point $point] > $tap_reach} {
+        set tap_name [$db_net getName]
+        if {![dict exists $tap_buffers $tap_name]} {
+          set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}_tap_[expr {[dict size $tap_buffers] + 1}]]
+          $buffer setLocation [expr {int([lindex $tap_point 0])}] [expr {int([lindex $tap_point 1])}]
+          $buffer setPlacementStatus PLACED
+          lappend created $buffer
+          set buffered [odb::dbNet_create $block ${prefix}_tap_net_[expr {[dict size $tap_buffers] + 1}]]
+          [$buffer findITerm A] connect $db_net
+          [$buffer findITerm Y] connect $buffered
+          dict set tap_buffers $tap_name $buffered
+          dict set touched [$buffered getName] $buffered
+        }
+        dict set touched $tap_name $db_net
+        set db_net [dict get $tap_buffers $tap_name]
+      }
+    }
     [$inst findITerm $pin] connect $db_net
     dict set touched [$db_net getName] $db_net
-    if {![dict exists $net_of $net] && [dict exists $leaf_terms $net] && [lindex [dict get $leaf_terms $net] 0] eq "inst"} {
-      lappend points [net_point $db_net]
-    }
-  }
-  if {[llength $points] > 1} {
-    lassign [mean $points] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
   }
 }
+note "tap buffers: [dict size $tap_buffers]"
 
 # The new registers: data and output from the patch, the clock from the nearest leaf of their clock
 # gate's tree, the scan enable from the nearest scan flop's
