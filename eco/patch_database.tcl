@@ -32,6 +32,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set before_nets [dict create]
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+}
 
 remove_fillers
 global_route -start_incremental
@@ -634,16 +638,79 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Slew and load of the new nets
+# Copied gates, tap buffers and new flops drive wires up to the width of the die: run eco11-4's
+# sign-off read 29 pins over the 320 ps slew limit at SS, up to 594 ps at eco11_24/B behind a tap
+# buffer. repair_design, on placement parasitics, resizes and buffers the new nets alone: every
+# old cell and every old net (the taps too) is dont_touch, and only RVT cells may be used, as for
+# the other new cells. Its cells are renamed into the ECO's names.
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+foreach inst $created {
+  unset_dont_touch [get_cells [$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $before_nets [$net getName]]} {
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+set_dont_use [get_lib_cells *_ASAP7_75t_L]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set repair_index 0
+set repair_net_index 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [lsearch -exact $created $inst] < 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $before_nets [$net getName]]
+          && ![string match ${prefix}* [$net getName]]} {
+        $net rename ${prefix}_repair_net_[incr repair_net_index]
+      }
+    }
+    $inst rename ${prefix}_repair_[incr repair_index]
+    lappend created $inst
+  }
+}
+note "repair of the new nets: $repair_index cells added"
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators -max_count 20
+
 foreach inst $created {
   lassign [$inst getLocation] x y
   puts $record "placed [$inst getName] [[$inst getMaster] getName] [expr {double($x) / $unit}] [expr {double($y) / $unit}]"
 }
 
-# Old cells must not have moved
+# Old cells must not have moved or changed
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    error "ECO patch: old cell $name moved"
+  if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    error "ECO patch: old cell $name moved or changed"
   }
 }
 
