@@ -1,11 +1,3 @@
---- a/tb/pending
-+++ b/tb/pending
-@@ -10,3 +10,5 @@
- tile_clock_wire  the tiles' clock pins read 308.8 to 337.6 ps at SS in run closure-9's routed clock report of the closed top (midway between early and late), 158.7 to 187.5 ps ahead of the register mean of 496.3 ps, a spread of 28.8 ps between tiles, where each aims at the register target less the tile's own insertion delay; the tile's Liberty view times its ports from its clock pin with arcs indexed by that pin's load alone, so it cannot follow the slew of the wire into the pin (in closure-2 the wire from clkbuf_macro_u_tile6_clk to u_tile6/clk read 36.3 ps and 121 ps of slew at FF, and the launch from u_tile6/sum_out[11] read 9.7 ps later with the view than flat timing's path through the tile's own clock tree); flat timing is the check of the paths across the tile pins, and passes in closure-9 closed and recovered (hold +6.7 ps at FF in func)
- eco_summary_line  sta::worst_slack_scene read -1297.7 ps at SS after the swaps of run closure-2's first ECO, and -1247.8 ps in trial top-eco-6, while report_checks on the same state read -4.6 ps and +2.5 ps; the cause in that call was not found; the ECO's and the recovery's summary lines now take the worst slack from find_timing_paths (flow/common/routed_parasitics.tcl, worst_path_slack), which read the same as report_checks in trials vt-top-5 and vt-tile-3; no ECO run has printed both yet
- eco_route_touched  make signoff does not exercise the routed ECO's routing of the nets that its edits touch, since in runs closure-10, closure-11 and closure-12 the ECO chose no edit; make eco-route-trial ran the flow's eco_route.tcl once on a copy of closure-11's routed top with closure-7's edit (place11096 to BUFx4_ASAP7_75t_L): 2 nets routed again, passes of 466, 466, 466, 1, 1 and 0 violations, 0 left, no pin without access point, 41 minutes of routing on 14 threads (peak 23.6 GB), so closure-7's routing, stopped by hand in its third pass, had not been shown to diverge; where the 466 violations of the first three passes lay was not read, and the trial's database was not signed off
-+duplicate_hold_once  that a later duplicate leaves DUPLICATE alone is checked once, in the error_edge run, where the repeat of (0, 0) in key tile 3 arrives over the repeat of (40, 1); a later repeat at any other address would hide its own bitmap bit behind the set ERROR.duplicate, and (0, 0) is the one address whose bit the trials of key tile 2 also judge
-+duplicate_reg_reset_idle  reg_rst_n meets a set DUPLICATE only after the reg_reset run's traffic, through two beats of a key tile that never closes; the workload has no repeat and every P beat of it is judged, so the two register resets in mid-traffic find DUPLICATE at 0
 --- a/tb/spadefish_smx_tb.sv
 +++ b/tb/spadefish_smx_tb.sv
 @@ -11,6 +11,8 @@

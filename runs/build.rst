@@ -31,6 +31,17 @@ recovered, in one run from an empty build folder. Its steps are these:
    where the closed tile judged against the mix must fail) and TT leakage (``leakage``,
    ``leakage-recovered``).
 
+6. Release 1.1 is then built from the recovered top by its ECO (``make signoff-eco``,
+   ``eco/eco.mk``): the patched copies in ``build/eco`` (``eco-sources``), their synthesis with
+   1.0.1's settings (``eco-synth``), the patch finder (``eco-diff``), the patch and the routing of
+   the touched nets in one session (``eco-route``), flavour swaps of the ECO's own cells for setup
+   (``eco-timing``) and the finish in the flow variant ``v1_1`` (``eco-finish``). Its hand-off
+   views go to ``build/handoff_v1_1`` (``handoff-v1_1``), its ``signoff`` run
+   (``signoff/spadefish_smx.v1_1.toml``, ``[frozen]`` against 1.0.1's recovered top) compares
+   the LEF and Liberty committed in ``handoff/v1_1``, and flat timing, the scan shift, the Vt mix
+   and TT leakage run on it (``flat-timing-v1_1``, ``scan-shift-v1_1``, ``vt-mix-v1_1``,
+   ``leakage-v1_1``).
+
 Each ``signoff`` run records its figures (``--record``). The recovered configurations keep the
 levels' names, so the locked limits apply, and add ``[frozen]`` against the closed layout. Every
 step runs, and the target fails at the end if any step failed.
