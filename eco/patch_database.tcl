@@ -643,18 +643,25 @@ check_placement -verbose
 # Copied gates, tap buffers and new flops drive wires up to the width of the die: run eco11-4's
 # sign-off read 29 pins over the 320 ps slew limit at SS, up to 594 ps at eco11_24/B behind a tap
 # buffer. repair_design, on placement parasitics, resizes and buffers the new nets alone: every
-# old cell and every old net (the taps too) is dont_touch, and only RVT cells may be used, as for
-# the other new cells. Its cells are renamed into the ECO's names.
+# old cell and every old signal net (the taps too) is dont_touch while it runs, and only RVT cells
+# may be used, as for the other new cells. Its cells are renamed into the ECO's names.
 estimate_parasitics -placement
-set_dont_touch [get_cells *]
-set_dont_touch [get_nets *]
+set new_cells [dict create]
 foreach inst $created {
-  unset_dont_touch [get_cells [$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $before_nets [$net getName]]} {
-      unset_dont_touch [get_nets [$net getName]]
-    }
+  dict set new_cells [$inst getName] 1
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 set_dont_use [get_lib_cells *_ASAP7_75t_L]
@@ -662,6 +669,16 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells *_ASAP7_75t_R]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# dont_touch is kept in the database, and set on the supply nets too it stopped global_connect:
+# run eco11-5's final gate found 208,022 supply pins on no supply net. The supply nets are left
+# free, and the hold is taken off again at once.
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 set repair_index 0
 set repair_net_index 0
 foreach inst [$block getInsts] {
@@ -678,6 +695,7 @@ foreach inst [$block getInsts] {
   }
 }
 note "repair of the new nets: $repair_index cells added"
+global_connect
 foreach inst $created {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
