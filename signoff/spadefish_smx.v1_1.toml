@@ -48,13 +48,14 @@ committed = "handoff/v1_1/spadefish_smx_*.lib"
 built = "build/handoff_v1_1/spadefish_smx_*.lib"
 
 # Release 1.1's own targets: the cells that the ECO adds and removes and the nets that differ from
-# 1.0.1's layout, as its record accounts for them (runs/eco-1.1.rst): 162 copied gates, 17 new
-# flops and 15 tap buffers; the 35 swept gates; 194 new nets, the 35 nets of the swept gates, 112
-# touched nets that lost their wires and 44 neighbours that the router moved
+# 1.0.1's layout, as its record accounts for them (runs/eco-1.1.rst, run eco11-6): 162 copied
+# gates, 17 new flops, 15 tap buffers and 34 repair buffers; the 35 swept gates; 228 new nets, the
+# 35 nets of the swept gates, 112 touched nets that lost their wires and 45 neighbours that the
+# router moved
 [[goal]]
 figure = "cells_added"
-min = 194
-max = 194
+min = 228
+max = 228
 
 [[goal]]
 figure = "cells_removed"
@@ -63,5 +64,5 @@ max = 35
 
 [[goal]]
 figure = "nets_rerouted"
-min = 385
-max = 385
+min = 420
+max = 420
