@@ -12,6 +12,15 @@ lists the runs and their commits.
 Status
 ======
 
+Release 1.1 is commit a863894 (``runs/release-1.1.rst``): release 1.0.1 with the register
+DUPLICATE at 0x1C and ID 0x534D5802, built as a functional ECO on 1.0.1's recovered top (run
+eco11-6, ``runs/eco-1.1.rst``), SIGNOFF PASS in ``func`` and ``shift`` at SS, TT and FF, with
+``--release``. Its pins, pin order, outline, LEF and tile are those of 1.0.1. Its views are built
+by ``make handoff-v1_1`` into ``build/handoff_v1_1`` (the same files as below), its committed LEF
+and SS/FF Liberty are in ``handoff/v1_1``, and its figures are setup +3.2 ps at SS, hold +2.4 ps
+at FF, port skew 39.5 ps and flat hold +2.4 ps at FF. The rest of this note gives release
+1.0.1's figures, which 1.1 keeps unless named here.
+
 Release 1.0.1 is commit 295a5bb (tag ``v1.0.1``, ``runs/release-1.0.1.rst``). Two ``make
 signoff`` runs of it, each from a clean checkout into an empty build folder at the same thread
 counts, one of them with the machine loaded beside it (runs closure-11 and closure-12), ended

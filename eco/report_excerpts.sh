@@ -64,3 +64,18 @@ need "$file"
   grep -E '^(PASS|FAIL|OPEN|N/A) |^        |^figures: |^SIGNOFF ' "$file"
 } > "$out/v1_1_signoff.txt"
 grep -q '^SIGNOFF ' "$out/v1_1_signoff.txt" || { echo "report_excerpts: no verdict in $file" >&2; exit 1; }
+
+# The project's own checks that leave logs in the build: flat timing and TT leakage
+{
+  header "build/signoff/flat_v1_1_*.log and leakage_*_v1_1.log" "the result lines"
+  for mode in func shift; do
+    for corner in SS FF; do
+      need "$build/signoff/flat_v1_1_${mode}_$corner.log"
+      grep '^flat ' "$build/signoff/flat_v1_1_${mode}_$corner.log"
+    done
+  done
+  for level in smx_tile spadefish_smx; do
+    need "$build/signoff/leakage_${level}_v1_1.log"
+    grep 'TT leakage' "$build/signoff/leakage_${level}_v1_1.log"
+  done
+} > "$out/v1_1_own_checks.txt"

@@ -1,11 +1,11 @@
-=================
+==================
 ECO of release 1.1
-=================
+==================
 
 Release 1.1 adds DUPLICATE at 0x1C and sets ID to 0x534D5802. It is built as a functional ECO on
 release 1.0.1's recovered, routed top, and the layout has no spare cells, so it is a base-layer
 change: new cells are placed around the locked old ones, and only the nets that the ECO touches
-are routed again. This record covers the routing fix that came first, the patch, the four ECO
+are routed again. This record covers the routing fix that came first, the patch, the six ECO
 runs on the database that run closure-11 built (a build byte for byte equal to what ``make
 signoff`` builds of 1.0.1, see "Release 1.0.1"), and what is still unchecked.
 
@@ -67,7 +67,7 @@ nets are special wires, and splicing the result back into the DEF. The ECO does 
 routing is the flow's own incremental global and detailed routing of the touched nets, with the
 clock roots held as above, and every neighbour that the router moves is listed and counted
 (``nets_rerouted`` is one of 1.1's goals at the count accounted for below). Sign-off then judges
-the whole layout, including timing, DRC and LVS on the moved wires. In eco11-4 the router moved 44
+the whole layout, including timing, DRC and LVS on the moved wires. In eco11-6 the router moved 45
 neighbours, no clock net among them.
 
 The patch
@@ -105,6 +105,10 @@ netlist's cones of those 26 endpoints hold 162 gates. Random values prove nothin
   flops in their blocks, as the patched RTL gives;
 - places the new cells with every old cell locked (``check_placement`` passes, no old cell moves,
   largest move 7.7 um);
+- runs ``repair_design`` on placement parasitics for the new nets alone, with every old cell and
+  old signal net held by the database's own dont_touch flag while it runs and only RVT cells
+  allowed; it resized 17 new cells and added 34 buffers on 16 nets (``eco11_repair_1`` to
+  ``_34``), and the new cells were legalised again with the old ones locked;
 - routes the touched nets as above.
 
 ``eco/eco_timing.tcl`` extracts the routed ECO and swaps the ECO's own cells on paths under 5 ps
@@ -115,7 +119,7 @@ nets that differ from 1.0.1's layout.
 Runs
 ====
 
-All four ran on closure-11's build (a copy under ``/var/cache``) at the pinned thread counts, on
+All six ran on closure-11's build (a copy under ``/var/cache``) at the pinned thread counts, on
 the machine of "Release 1.0.1" (15 cores, 47 GB).
 
 eco11-1 (patch placed at the endpoints, clock roots rewritten)
@@ -138,25 +142,39 @@ eco11-3 (freed taps, gates moved halfway to their taps, held nets restored)
   after every swap. The stage failed, as it must.
 eco11-4 (freed taps, tap buffers, gates at their endpoints)
   04:52:35 to 05:20:37: patch and routing of 306 nets 19 min (detailed routing 16 min 37 s,
-  passes of 906, 114, 101, 7 and 0 violations, no pin without access point, peak 23.5 GB), the
-  timing stage 1 min (setup -91.2 ps before, +3.6 ps after nine swaps, hold +3.6 ps at FF, the
-  1.0.1 figures in this view being +3.7 and +3.3 ps), the finish 8 min.
+  passes of 906, 114, 101, 7 and 0 violations), the timing stage 1 min (setup -91.2 ps before,
+  +3.6 ps after nine swaps), the finish 8 min. Its sign-off passed 30 checks, setup +6.5 ps at SS
+  and hold +3.6 ps at FF among them, and failed ``electrical``: 29 pins over the 320 ps slew
+  limit at SS, up to 594 ps at ``eco11_24/B`` behind the tap buffer ``eco11_tap_6``, and at the
+  new address flops' chain links and outputs, all on new nets.
+eco11-5 (as eco11-4, with ``repair_design`` on the new nets)
+  Routing of 340 nets, passes of 1,183, 120, 111, 7 and 0. The repair held the old cells and nets
+  with ``set_dont_touch``, on the supply nets too, and the flags stayed in the database, so the
+  final ``global_connect`` left 208,022 supply pins on no supply net and the final gate failed.
+  The hold is now set on the database's flags, on signal nets only, and taken off right after
+  the repair.
+eco11-6 (the final form)
+  06:19:38 to 06:48:11 (28 min 33 s). Patch, repair and routing of 340 nets took 19 min (detailed
+  routing 16 min 38 s, passes of 1,183, 120, 111, 7 and 0 violations, no pin without access point,
+  peak 23.9 GB; all 225 held nets restored, none moved), the timing stage 1 min (setup -80.2 ps
+  before, +2.8 ps after nine swaps on the status compare behind read-data bit 5), the finish 8
+  min. The final gate passed in both modes.
 
-.. list-table:: eco11-4 against 1.0.1's recovered top (the flow's extracted timing report)
+.. list-table:: eco11-6 against 1.0.1's recovered top (the flow's extracted timing report)
    :header-rows: 1
 
    * - Figure
      - 1.0.1 recovered (closure-11)
-     - 1.1 (eco11-4)
+     - 1.1 (eco11-6)
    * - setup WNS at SS, ``func``
      - +3.7 ps
-     - +3.6 ps (``u_tile0/scan_en``, as in 1.0.1)
+     - +2.8 ps
    * - hold WNS at FF, ``func``
-     - +3.3 ps
-     - +3.6 ps
+     - +3.3 ps (``u_p_output.write_pointer[1]_reg/SI``)
+     - +2.4 ps (the same endpoint)
    * - port skew at SS
      - 40.3 ps
-     - 40.1 ps
+     - 39.5 ps
    * - registers on ``clk``
      - 8,358
      - 8,375
@@ -164,12 +182,26 @@ eco11-4 (freed taps, tap buffers, gates at their endpoints)
 Cells and nets
 --------------
 
-Sign-off counts what ``[frozen]`` compares (``runs/reports/v1_1_net_changes.txt``):
+Sign-off counts what ``[frozen]`` compares, and 1.1's goals hold these counts of eco11-6
+(``runs/reports/v1_1_net_changes.txt``):
 
-- cells added 194: 162 copied gates, 17 flops and 15 tap buffers;
+- cells added 228: 162 copied gates, 17 flops, 15 tap buffers and 34 repair buffers;
 - cells removed 35, each named under ``except``, with the 17 new flops, whose clock pins the clock
   tree gains;
-- nets rerouted 385: 194 new nets, the 35 nets of the swept gates, 112 old nets that the ECO
+- nets rerouted 420: 228 new nets, the 35 nets of the swept gates, 112 old nets that the ECO
   touched and whose wires it removed (taps on the leaves' trees, the two clock leaves, scan-enable
-  nets and chain links, each named in the ECO's record), 0 for a pin without access point, and 44
-  neighbours that the router moved, listed by name.
+  nets and chain links, each named in the ECO's record), 0 for a pin without access point, and 45
+  neighbours that the router moved, listed by name, none of them a clock net.
+
+Sign-off of eco11-6
+-------------------
+
+``signoff run signoff/spadefish_smx.v1_1.toml`` passed: SIGNOFF PASS, setup +3.2 ps at SS and
+hold +2.4 ps at FF in ``func`` and ``shift``, ``electrical`` with no slew, load or fanout miss,
+``equiv`` against the patched netlist, ``frozen`` with the except list above, and the goals at the
+counts above (``runs/reports/v1_1_signoff.txt``). Release 1.1's record ("Release 1.1") has the
+project's own checks and the ``--release`` run.
+
+Still unchecked: the ECO has not run inside one ``make signoff`` from a clean checkout, and the
+router's first two passes still cover the whole die.
+

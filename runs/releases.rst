@@ -4,11 +4,11 @@ Releases
 
 A release of Spadefish-SMX is one commit, and every figure of a release comes from a run of that
 commit or of the design it holds. Release 1.0 is commit 17482fa and release 1.0.1 is commit
-295a5bb. The tags ``v1.0`` and ``v1.0.1`` point at those commits, but they are only a convenience
-and may be missing from a checkout, so the records always name the commit. Release 1.1 is being
-built as a functional ECO on release 1.0.1 and has no release commit yet.
+295a5bb, and release 1.1 is commit a863894. The tags ``v1.0``, ``v1.0.1`` and ``v1.1`` point at
+those commits, but they are only a convenience and may be missing from a checkout, so the records
+always name the commit.
 
-Each release has a record of its own, "Release 1.0" and "Release 1.0.1", with its runs, its
+Each release has a record of its own, "Release 1.0", "Release 1.0.1" and "Release 1.1", with its runs, its
 ``--release`` runs and what its commit holds. The history of the releases and the state of the
 design at release 1.0.1 are kept here.
 
@@ -117,7 +117,11 @@ Release 1.1 is a functional ECO on release 1.0.1. It adds the register DUPLICATE
 names the beat that set ERROR.duplicate, and its ID reads 0x534D5802 where 1.0 and 1.0.1 read
 0x534D5801. The ports, the pins, the outline, the tile and every other register stay those of
 1.0.1. The Interface document (section "Registers") and the Specification (section "Error
-registers") define the change. It has no recorded run and no figures yet.
+registers") define the change. Release 1.1 is commit a863894, built by run eco11-6 from 1.0.1's
+recovered top by the ECO's stages on a copy of closure-11's build, and SIGNOFF PASS in ``func``
+and ``shift`` at every corner, with ``--release`` ("Release 1.1"). "ECO of release 1.1" records
+the routing fix that came first, the patch and the six ECO runs. One ``make signoff`` from a clean
+checkout that builds 1.0.1 and then 1.1 has not run yet.
 
 The RTL freeze
 ==============

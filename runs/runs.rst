@@ -431,6 +431,52 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0 router violations; 96 drivers resized after global routing; the ECO routed no net
      - port skew 40.3 ps at SS; no slew miss; recovered RVT 72.6% (tile), 75.8% (top)
 
+   * - eco11-1 (release 1.1's ECO, first form)
+     - spadefish_smx
+     - routed and finished; ``frozen`` and ``equiv`` only
+     - -43.3 (flow report, SS)
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations; 595 nets rerouted, 224 of them clock roots rewritten
+     - 179 cells added, 35 removed
+   * - eco11-3 (freed taps, gates moved toward them)
+     - spadefish_smx
+     - routed; timing stage failed
+     - -199.5 after swaps (script)
+     - n/a
+     - +3.3 (script, FF)
+     - 0
+     - 0 router violations; 225 held nets restored
+     - n/a
+   * - eco11-4 (tap buffers)
+     - spadefish_smx
+     - GDS, sign-off FAIL (electrical: 29 slew pins at SS on new nets)
+     - +6.5 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router violations; 385 nets rerouted, 44 neighbours
+     - 194 cells added, 35 removed
+   * - eco11-5 (repair of the new nets)
+     - spadefish_smx
+     - finished; final gate failed (supply pins on no supply net)
+     - +2.8 (script, SS)
+     - n/a
+     - +2.4 (script, FF)
+     - 0
+     - 0 router violations
+     - n/a
+   * - eco11-6 (release 1.1)
+     - spadefish_smx
+     - SIGNOFF PASS, ``--release``; flat timing, scan shift, Vt mix and leakage pass
+     - +3.2 (sign-off, SS); flat +5.0
+     - 0
+     - +2.4 (sign-off, FF); flat +2.4
+     - 0
+     - 0 router violations; 420 nets rerouted, 45 neighbours; 306 + 34 nets routed in 16 min 38 s
+     - 228 cells added, 35 removed; RVT 75.9%; cell area 6,559 um2
+
 Records
 =======
 
@@ -444,6 +490,10 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``release-1.1.rst``: release 1.1 (a863894), built by run eco11-6, its sign-off, own checks and
+  ``--release`` run.
+- ``eco-1.1.rst``: the ECO of release 1.1: the probes of the routing of touched nets (resize1,
+  ndr1, guides1) and the fix, the patch, and runs eco11-1 to eco11-6.
 - ``release-1.0.1.rst``: release 1.0.1 and the runs that built it, closure-11 and closure-12: two
   clean ``make signoff`` runs of 295a5bb, the second on a loaded machine, with every step passed
   and the same figures (``make compare-runs``), the ``--release`` runs of both recovered levels,

@@ -13,11 +13,14 @@ functional ECO on release 1.0.1's recovered, routed top, so the RTL, benches, mo
 | `eco_timing.tcl` | meets setup on the routed ECO by faster flavours of the ECO's own cells |
 | `chain_record.py` | writes 1.1's scan chain record from 1.0.1's and the ECO's record |
 | `net_changes.py` | lists the nets that differ from 1.0.1's layout, as touched, routed again for a pin without access point, or moved by the router |
+| `report_excerpts.sh` | writes the short excerpts of a 1.1 run into `runs/reports/v1_1_*.txt` |
 
 The stages run in this order, each from the database that the one before saved:
 
     make eco-sources eco-synth eco-diff eco-route eco-timing eco-finish
     make handoff-v1_1 signoff-v1_1 flat-timing-v1_1 scan-shift-v1_1 vt-mix-v1_1 leakage-v1_1
 
-`make signoff-eco` runs them all, and `make signoff` runs it after 1.0.1. The sign-off
+`make signoff-eco` runs them all, and `make signoff` runs it after 1.0.1. `make release-v1_1`
+runs `signoff --release` on 1.1, and `make handoff-v1_1-commit` copies its LEF and Liberty into
+`handoff/v1_1`. The sign-off
 configuration is `signoff/spadefish_smx.v1_1.toml`, and the record of the ECO's runs is in `runs/`.
