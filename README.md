@@ -39,7 +39,7 @@ closure-12, which agree, unless a row names another run. The 1.1 figures are tho
 | routing | M1 to M7 signals, M8 and M9 power | 0 router violations; sign-off `routing`, `lvs`, `drc` and `goals` pass at both levels, closed and recovered (the top's DRC on a sample of 194 of 968 windows, the markers in the rules that stock blocks break too not judged) | closure-11, closure-12 | 0 router violations; `routing`, `lvs`, `drc` and `goals` pass; 420 nets differ from 1.0.1 (45 of them neighbours moved by the router) | eco11-6 |
 | scan | full scan, shift at 100 MHz | 9 top chains and the tile chain flushed on the closed and the recovered netlists; a skipped flop fails | closure-11, closure-12, `make scan-shift` | 9 top chains flushed, 17 new flops in chains 0 and 3 | eco11-6, `make scan-shift-v1_1` |
 | testbench | mutants 85% / 70%, coverage 90% | both levels pass bench, mutants and coverage | closure-11, closure-12 sign-off (closure-9: top mutants 96.7%, control 90.0%, lines 100%, branches 99.5%) | bench, mutants (96.7% / 90.0%) and coverage (lines 100%, branches 99.5%) of the patched copy pass | eco11-6 sign-off, `make function-eco` |
-| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3); `--release` passes on the recovered top (32 checks) and tile (29) | closure-11, closure-12; `--release` on closure-11 (release-1.0 for 1.0's views) | `rebuilt` passes (3 of 3) on `handoff/v1_1` | eco11-6 |
+| hand-off views | LEF and SS/FF Liberty committed, rebuilt | `rebuilt` passes (3 of 3); `--release` passes on the recovered top (32 checks) and tile (29) | closure-11, closure-12; `--release` on closure-11 (release-1.0 for 1.0's views) | `rebuilt` passes (3 of 3) on `handoff/v1_1`; `--release` passes (32 checks) | eco11-6 |
 
 ## What is closed and what is open
 
