@@ -58,7 +58,9 @@ generated clocks and no divided clocks. Both clocks run at 100 MHz in the ``shif
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted asynchronously. Each is
 synchronized inside the macro, so the chip needs no reset synchronizer for them. They are
 independent, and either may be asserted alone. With ``scan_mode`` at 1 the synchronizers are bypassed
-and the reset pins drive the internal resets. ``scan_mode`` is static in functional use.
+and the reset pins drive the internal resets. ``scan_mode`` is static in functional use. How
+long each reset must be held at power-up and in test mode, and when ``reg_clk`` may be stopped, is
+given in the Interface document, section "Resets".
 In ``func`` the SDC gives the two resets no input delay. The path from each pin to its
 synchronizers is bounded at 1111 ps with no hold check, so the chip's reset tree needs no timing
 against ``clk`` or ``reg_clk`` at the macro.

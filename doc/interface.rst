@@ -109,7 +109,8 @@ the port registers. For an input it is the input delay, for an output the output
      - 1
      - ``clk``
      - 720 ps
-     - the key tile of this beat was the first of its query block
+     - the key tile of this beat was taken as first (``score_first``, or the first key tile after
+       ``rst_n``)
    * - ``p_shift``
      - out
      - 9
@@ -205,7 +206,7 @@ the port registers. For an input it is the input delay, for an output the output
      - 1
      - static
      - 50% of period
-     - test mode, passes the reset pins through the synchronizers
+     - test mode, the reset pins bypass the synchronizers
    * - ``scan_in``
      - in
      - 9
@@ -232,9 +233,11 @@ query block of a single key tile has both flags set. The flags are held for all 
 tile, and the block takes them from the key tile's first beat.
 
 ``score_ready`` does not depend on ``score_valid``, so a source may wait for ``score_ready`` before
-it offers a beat. ``score_ready`` is low while the SRAM set that the next beat goes to still holds a key
-tile whose reads have not all been issued, and while the core is in reset. With an always-valid source and always-ready receivers the block
-takes one key tile every 256 cycles.
+it offers a beat. The block takes the beat present at the taking edge. The source may change or
+withdraw a beat that has not been taken. ``score_ready`` is low while the SRAM set that the next
+beat goes to still holds a key tile whose reads have not all been issued, and while the core is in
+reset. With an always-valid source and always-ready receivers the block takes one key tile every
+256 cycles.
 
 P port
 ======
@@ -383,7 +386,12 @@ CONTROL.pause stops a new key tile from starting its buffer read. A key tile who
 completes, and the score port keeps taking beats until both sets are full. Clearing pause lets the
 next key tile start.
 
-STATUS shows the state at the edge of the access and is 0 after a reset with no traffic.
+STATUS shows the state at the edge of the access and is 0 after a reset with no traffic. Bit N (set
+N full) is 1 from the write of a key tile's 256th beat into set N until the last buffer read of
+that key tile is issued. Buffer read active is 1 from a key tile's first buffer read until its
+last. Statistics readout active is 1 from the edge after the write of row 127 of a last key tile's
+merge, or from the edge after the previous readout ends if that is later, until that query block's
+row-127 word is taken.
 
 ERROR bits are sticky and are cleared by writing 1 to them. ERROR.nan and ERROR.inf are set when a
 chunk holding a NaN or a positive infinity is read from the buffer, not when the beat is taken.
@@ -417,7 +425,8 @@ Where requests meet
    * - The key tile after one with ``score_last`` lacks ``score_first``
      - It starts a new query block on the other bank without ``first``. Its buffer read waits
        until that bank's readout has finished, like any key tile, and its rows then merge with the
-       statistics that the bank holds from two query blocks before (undefined after a reset).
+       statistics that the bank holds from two query blocks before (undefined after a reset). Its P
+       beats carry ``p_first = 0``.
    * - A key tile with ``score_first`` arrives while the query block before it had no ``score_last``
      - The new query block uses the same bank, overwrites the old statistics, and the old block is
        never read out.
@@ -441,7 +450,8 @@ Where requests meet
    * - An access in flight when ``reg_rst_n`` is asserted
      - The access may or may not take effect, and the order is free for that one access. The next
        access after the release is served normally, also when it starts in the first ``reg_clk``
-       cycle after the release.
+       cycle after the release. A request still high after the release is served as a new access,
+       so a write can take effect twice.
    * - ``p_ready`` low while ``p_valid`` is low
      - Allowed. The output bank loads the next beat and raises ``p_valid`` anyway.
    * - The first key tile after ``rst_n``
@@ -453,7 +463,9 @@ Resets
 
 Each reset asserts asynchronously at its pin and is released inside the block two edges of its
 clock after the pin rises. No port takes or offers a transfer while the logic behind it is in
-reset.
+reset. ``score_ready`` rises at the fourth ``clk`` edge after ``rst_n`` rises, because the score
+input is reset from a registered copy of the core reset. A beat offered at once is taken at the
+fifth edge.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +495,21 @@ release belongs to a key tile whose first score beat was taken after the release
 is in reset. After ``rst_n`` the registers hold their reset values and the counters are 0. After
 ``reg_rst_n`` alone the registers keep their values and the streaming ports carry on without a
 break.
+
+At power-up, ``rst_n`` must be held low for at least two ``reg_clk`` cycles with both clocks
+running. The ``reg_clk`` side of the register port (request, acknowledge and the settling count)
+has synchronous resets, taken from either reset pin. Without a ``reg_clk`` edge during the reset,
+its request flop keeps its power-up value, and the core can carry out one access with unknown
+address and data when it leaves reset. After that, ``reg_clk`` may be stopped between register
+accesses, since the streaming ports do not use it.
+
+With ``scan_mode`` at 1 the reset pins drive the internal resets directly, and ``rst_n`` must be
+held low for at least two ``clk`` edges. The logic behind the registered copies of the core reset
+sees a pulse one edge late. After a pulse over a single edge, ``score_ready``, ``p_valid`` and
+``stat_valid`` can be high in the next cycle with their state from before the reset. ``p_valid`` and
+``stat_valid`` then offer data from before the reset, and a beat taken on that ``score_ready`` is
+dropped. Longer pulses behave as in functional use, except that ``score_ready`` rises at the second
+``clk`` edge after ``rst_n`` rises.
 
 Scan
 ====

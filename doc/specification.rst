@@ -496,7 +496,7 @@ Resets
 ======
 
 Each clock domain has its own reset synchronizer (``smx_reset_sync``). It asserts asynchronously,
-releases after two edges of its clock and passes the pin through while ``scan_mode`` is 1. The
+releases after two edges of its clock and is bypassed while ``scan_mode`` is 1. The
 core reset reaches the tiles through registered copies, as the tiles' synchronous ``rst_n``. Flops
 behind a synchronizer have a synchronous reset or none. A flop with a synchronous reset has its
 clock gate opened by the reset (enable or reset), so a frozen stage cannot keep a beat through a
@@ -524,11 +524,13 @@ After either reset the ``reg_clk`` side waits for four low samples in a row of t
 completion before it sends a request. The ``clk`` side may still hold the completion of an aborted
 access, or have it in the synchronizer, and four ``reg_clk`` cycles cover that as long as ``clk``
 is at least as fast as ``reg_clk``. That holds in both modes (900 against 250 MHz in ``func``,
-100 MHz on both in ``shift``). A register write aborted by ``reg_rst_n`` can land once or not at all,
-and a request held through a very short ``rst_n`` pulse can be carried out twice. Every register
-write has the same effect when repeated, so the outcome is the same.
+100 MHz on both in ``shift``). A register write aborted by ``reg_rst_n`` can land once or not at
+all, and a request held through the reset is then served again (Interface, section "Where requests
+meet"). A request held through a very short ``rst_n`` pulse can also be carried out twice. Every
+register write has the same effect when repeated, so the outcome is the same.
 
-The port behaviour in each case is listed in the Interface document, section "Resets".
+The port behaviour in each case, and how long each reset must be held, are given in the Interface
+document, section "Resets".
 
 Floorplan
 =========
