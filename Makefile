@@ -17,28 +17,57 @@ include eco/eco.mk
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault counter-wrap counter-wrap-fault gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top function-eco cone-diff-fault tile-gpl early-tile early-top floorplan-check-fault floorplan-check
+check: model-test reset-x reset-x-fault reset-x-fault-unplanted counter-wrap counter-wrap-fault counter-wrap-fault-unbuilt reset-x-v1_1 reset-x-fault-v1_1 counter-wrap-v1_1 counter-wrap-fault-v1_1 gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top function-eco cone-diff-fault tile-gpl early-tile early-top floorplan-check-fault floorplan-check floorplan-check-early-top floorplan-check-top-fault
 
 model-test:
 	python3 model/test_model.py
 
 # Four-state simulation in Icarus: no control output is unknown after either reset. With a
-# planted fault that leaves p_valid unknown the same check must fail.
+# planted fault that leaves p_valid unknown the same check must run and fail on p_valid; a fault
+# that cannot be planted, or a bench that does not build, fails the fault case.
 reset-x:
 	tests/reset_x/run.sh
 
 reset-x-fault:
-	! tests/reset_x/run.sh --fault \
-	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with the planted fault the check gave \1 passes and \2 failures/'
+	tests/reset_x/fault.sh
+
+# The fault case on a copy of the RTL whose p_valid_q has no reset to remove must fail for that
+# reason. The copy's design file is pointed at its own RTL.
+RESET_X_UNPLANTED = build/reset_x_unplanted
+
+.PHONY: reset-x-fault-unplanted counter-wrap-fault-unbuilt
+reset-x-fault-unplanted:
+	rm -rf $(RESET_X_UNPLANTED)
+	mkdir -p $(RESET_X_UNPLANTED)
+	cp -r rtl tb designs $(RESET_X_UNPLANTED)/
+	sed -i '/p_valid_q <= 1.b0;/d' $(RESET_X_UNPLANTED)/rtl/smx_p_output.sv
+	sed -i 's|"rtl/|"$(RESET_X_UNPLANTED)/rtl/|' $(RESET_X_UNPLANTED)/designs/spadefish_smx.json
+	! tests/reset_x/fault.sh --sources $(RESET_X_UNPLANTED) > $(RESET_X_UNPLANTED)/fault.log
+	cat $(RESET_X_UNPLANTED)/fault.log
+	grep '^reset_x fault: FAIL the run exited 2: fault: the reset of p_valid_q was not found' $(RESET_X_UNPLANTED)/fault.log \
+	  | sed 's/^reset_x fault: FAIL /with no fault to plant the fault case failed: /'
 
 # The 32-bit counters preloaded near their wrap by the bench, on the RTL. With the expected
-# STALL_CYCLES one too high the same run must fail.
+# STALL_CYCLES one too high the same run must build, run and fail on STALL_CYCLES.
 counter-wrap:
 	tests/counter_wrap/run.sh
 
 counter-wrap-fault:
-	! tests/counter_wrap/run.sh --fault \
-	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/with the planted fault the check gave \1 passes and \2 failures/'
+	tests/counter_wrap/fault.sh
+
+# The fault case on a copy of the RTL that Verilator cannot parse must fail for that reason
+COUNTER_WRAP_UNBUILT = build/counter_wrap_unbuilt
+
+counter-wrap-fault-unbuilt:
+	rm -rf $(COUNTER_WRAP_UNBUILT)
+	mkdir -p $(COUNTER_WRAP_UNBUILT)
+	cp -r rtl tb designs $(COUNTER_WRAP_UNBUILT)/
+	echo 'module smx_unfinished (' >> $(COUNTER_WRAP_UNBUILT)/rtl/spadefish_smx.sv
+	sed -i 's|"rtl/|"$(COUNTER_WRAP_UNBUILT)/rtl/|' $(COUNTER_WRAP_UNBUILT)/designs/spadefish_smx.json
+	! tests/counter_wrap/fault.sh --sources $(COUNTER_WRAP_UNBUILT) > $(COUNTER_WRAP_UNBUILT)/fault.log
+	cat $(COUNTER_WRAP_UNBUILT)/fault.log
+	grep '^counter_wrap fault: FAIL the run exited 2: counter_wrap: Verilator failed to build' $(COUNTER_WRAP_UNBUILT)/fault.log \
+	  | sed 's/^counter_wrap fault: FAIL /with a bench that does not build the fault case failed: /'
 
 function-tile:
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/smx_tile.function
@@ -78,6 +107,39 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 	! $(CHECK_TILE) CHECK_CONFIG=build/fault_config.mk openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the check gave \1 passes and \2 failures/'
 
+# Floorplan and scan targets of the top, on each placed top that make signoff builds, and in CI on
+# the top's global placement on the early tile views
+CHECK_TOP = CHECK_LEVEL=spadefish_smx CHECK_CONFIG=flow/spadefish_smx/config.mk
+top_floorplan_check = $(CHECK_TOP) CHECK_ODB=$(1) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+.PHONY: floorplan-check-top floorplan-check-recovered early-top-gpl floorplan-check-early-top floorplan-check-top-fault
+
+floorplan-check-top: | $(TOP_RESULTS)/6_final.odb
+	$(call top_floorplan_check,$(TOP_RESULTS)/6_final.odb)
+
+floorplan-check-recovered: | $(TOP_VT_RESULTS)/6_final.odb
+	$(call top_floorplan_check,$(TOP_VT_RESULTS)/6_final.odb)
+
+EARLY_TOP_RESULTS = $(EARLY_TOP_WORK)/results/asap7/spadefish_smx/base
+
+EARLY_TOP_FLOW = $(call orfs,$(TOP_CONFIG),$(EARLY_TOP_WORK)) TILE_VIEWS=$(EARLY_VIEWS)
+
+early-top-gpl: early-top
+	$(EARLY_TOP_FLOW) do-floorplan
+	$(EARLY_TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/spadefish_smx/macros.tcl RUN_LOG_NAME_STEM=macros_2_floorplan \
+	  GATE_STAGE=2_floorplan
+	$(EARLY_TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+floorplan-check-early-top: early-top-gpl
+	$(call top_floorplan_check,$(EARLY_TOP_RESULTS)/3_3_place_gp.odb)
+
+# The top's check on a settings file that routes above M7 must fail
+floorplan-check-top-fault: early-top-gpl
+	sed 's/^export MAX_ROUTING_LAYER = M7/export MAX_ROUTING_LAYER = M8/' flow/spadefish_smx/config.mk > build/fault_top_config.mk
+	! CHECK_LEVEL=spadefish_smx CHECK_CONFIG=build/fault_top_config.mk CHECK_ODB=$(EARLY_TOP_RESULTS)/3_3_place_gp.odb \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
+	  | sed 's/^\([0-9]*\) passed, \([0-9]*\) failed$$/on the bad settings file the top check gave \1 passes and \2 failures/'
+
 # Sign-off of both levels, closed and then recovered, the project's own checks and the hand-off
 # views, and then release 1.1 by its ECO on the recovered top (make signoff-eco, eco/eco.mk)
 # Each level's runs record their figures in runs/signoff.csv (--record), which is then committed;
@@ -88,8 +150,8 @@ floorplan-check-fault: | $(TILE_RESULTS)/3_3_place_gp.odb
 # the recovered top's sign-off. The hand-off views come before the recovered top's sign-off, which
 # compares the committed ones in handoff/ with them ([[rebuilt]]).
 SIGNOFF_STEPS = signoff-tile signoff-top
-CHECK_STEPS = flat-timing scan-shift vt-mix leakage
-AFTER_STEPS = flat-timing-recovered scan-shift-recovered vt-mix-recovered leakage-recovered
+CHECK_STEPS = floorplan-check-top flat-timing scan-shift vt-mix leakage
+AFTER_STEPS = floorplan-check-recovered flat-timing-recovered scan-shift-recovered vt-mix-recovered leakage-recovered
 # The top's sign-off shares the machine with the top's recovery
 SIGNOFF_BESIDE_CORES = 11
 

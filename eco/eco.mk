@@ -26,6 +26,20 @@ function-eco: eco-sources
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/spadefish_smx.v1_1.function
 
+# The four-state reset check and the counters' wrap on the patched copy, with their faults; the
+# reset check expects the copy's own ID
+reset-x-v1_1: eco-sources
+	tests/reset_x/run.sh --sources $(ECO_SOURCES)
+
+reset-x-fault-v1_1: eco-sources
+	tests/reset_x/fault.sh --sources $(ECO_SOURCES)
+
+counter-wrap-v1_1: eco-sources
+	tests/counter_wrap/run.sh --sources $(ECO_SOURCES)
+
+counter-wrap-fault-v1_1: eco-sources
+	tests/counter_wrap/fault.sh --sources $(ECO_SOURCES)
+
 # Synthesis of the patched RTL with 1.0.1's settings, on the recovered tile's views, in a work
 # folder of its own (RTL_DIR, which the top's config.mk names its files by, points at the copy).
 # Only the netlist is used: it is files.synth of 1.1, and eco/patch_netlist.py
@@ -109,15 +123,17 @@ eco: eco-synth eco-diff eco-route eco-timing eco-finish
 # Sign-off of 1.1, its hand-off views and the project's own checks on it
 ECO_HANDOFF = build/handoff_v1_1
 ECO_SIGNOFF = build/signoff/spadefish_smx.v1_1
-ECO_STEPS = handoff-v1_1 signoff-v1_1 flat-timing-v1_1 scan-shift-v1_1 vt-mix-v1_1 leakage-v1_1
+ECO_STEPS = handoff-v1_1 signoff-v1_1 floorplan-check-v1_1 flat-timing-v1_1 scan-shift-v1_1 vt-mix-v1_1 leakage-v1_1 reset-x-v1_1 reset-x-fault-v1_1 counter-wrap-v1_1 counter-wrap-fault-v1_1
 
 .PHONY: $(ECO_STEPS) handoff-v1_1-commit release-v1_1 signoff-eco
 
 handoff-v1_1: | $(ECO_RESULTS)/6_final.odb
 	mkdir -p $(ECO_HANDOFF)
-	for corner in slow fast; do \
-	  $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(ECO_HANDOFF); \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner \
+	      VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STAGE=6_final VIEW_DIR=$(CURDIR)/$(ECO_HANDOFF); \
+	  done; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_HANDOFF)/spadefish_smx.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_HANDOFF)/spadefish_smx.v
@@ -128,13 +144,16 @@ handoff-v1_1: | $(ECO_RESULTS)/6_final.odb
 
 handoff-v1_1-commit: | $(ECO_HANDOFF)/spadefish_smx.lef
 	mkdir -p handoff/v1_1
-	cp $(ECO_HANDOFF)/spadefish_smx.lef $(ECO_HANDOFF)/spadefish_smx_slow.lib $(ECO_HANDOFF)/spadefish_smx_fast.lib handoff/v1_1/
+	cp $(ECO_HANDOFF)/spadefish_smx.lef $(ECO_HANDOFF)/spadefish_smx_*.lib handoff/v1_1/
 
 signoff-v1_1: | $(ECO_RESULTS)/6_final.odb
 	mkdir -p build/signoff
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_TOP_CORES) --record --out $(ECO_SIGNOFF) 2>&1 \
 	  | tee $(ECO_SIGNOFF).log; \
 	exit $${PIPESTATUS[0]}
+
+floorplan-check-v1_1: | $(ECO_RESULTS)/6_final.odb
+	$(call top_floorplan_check,$(ECO_RESULTS)/6_final.odb)
 
 flat-timing-v1_1:
 	$(call flat_timing,$(ECO_SIGNOFF),build/signoff/smx_tile.recovered,flat_v1_1)

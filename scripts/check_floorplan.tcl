@@ -105,7 +105,8 @@ proc check_supply_layer {layer} {
 # Scan chains: walk from each head port through the scan inputs of the flops, across port
 # buffers and through a tile from its scan_in to its scan_out
 proc next_on_chain {net seen tail} {
-  # Breadth first through buffers, since repair may split a flop's loads over several of them
+  # Breadth first through buffers and hold delay cells, since repair may split a flop's loads over
+  # several of them
   set nets [list $net]
   set visited {}
   while {[llength $nets] > 0} {
@@ -131,7 +132,8 @@ proc next_on_chain {net seen tail} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match HB* $master])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
             lappend nets [$output getNet]

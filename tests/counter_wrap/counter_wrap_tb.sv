@@ -224,6 +224,7 @@ module counter_wrap_tb;
     // A planted fault for the Makefile's check that this bench can fail
     if ($test$plusargs("fault")) begin
       stall_expected = stall_expected + 32'd1;
+      $display("fault: STALL_CYCLES expected one too high");
     end
     reg_expect(ADDRESS_KEY_TILES, KEY_TILES_PRELOAD + 32'(TILES), "KEY_TILES wrapped");
     reg_expect(ADDRESS_STALL_CYCLES, stall_expected, "STALL_CYCLES wrapped");

@@ -9,7 +9,6 @@ module reset_x_tb;
   localparam int RESET_REG_CYCLES = 6;
   localparam int CHECK_CYCLES = 120;
   localparam int REPORT_LIMIT = 20;
-  localparam logic [31:0] ID_VALUE = 32'h534D5801;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -86,6 +85,11 @@ module reset_x_tb;
   bit in_reset = 1'b0;
   bit read_done = 1'b0;
   int clk_cycles = 0;
+  logic [31:0] id_value;
+  bit have_id;
+
+  // Expected ID, which run.sh reads from the release's register file
+  initial have_id = $value$plusargs("id=%h", id_value);
 
   task automatic judge(input bit ok, input string message);
     if (ok) begin
@@ -130,7 +134,7 @@ module reset_x_tb;
     if (checking) begin
       check_output("reg_ack", reg_ack);
       if (!in_reset && reg_ack === 1'b1) begin
-        judge(reg_rdata === ID_VALUE, $sformatf("read of ID gave %h", reg_rdata));
+        judge(have_id && reg_rdata === id_value, $sformatf("read of ID gave %h, expected %h", reg_rdata, id_value));
       end
     end
   end
@@ -178,6 +182,7 @@ module reset_x_tb;
     judge(p_valid === 1'b0, $sformatf("p_valid is %b with nothing sent", p_valid));
     judge(stat_valid === 1'b0, $sformatf("stat_valid is %b with nothing sent", stat_valid));
     judge(read_done, "the read of ID did not finish");
+    judge(have_id, "no +id= plusarg with the expected ID");
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
