@@ -5,6 +5,19 @@ set name $::env(DESIGN_NAME)
 set stage $::env(VIEW_STAGE)
 file mkdir $::env(VIEW_DIR)
 
+# Functional views by default; the top's shift views carry the timing of scan_en
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode eq "func"} {
+  set sdc $::env(FUNC_SDC)
+  set view ${name}_${corner}
+} else {
+  set sdc $::env(SHIFT_SDC)
+  set view ${name}_shift_${corner}
+}
+
 # One corner a session, since a model written with several corners loaded takes
 # the slow clock-to-output at every one.
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -17,11 +30,11 @@ read_spef $::env(RESULTS_DIR)/$stage.spef
 # driver's delay to every arc.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${name}_${corner} -cell_name $name $::env(VIEW_DIR)/${name}_${corner}.lib
-if {$corner eq "slow"} {
+write_timing_model -library_name $view -cell_name $name $::env(VIEW_DIR)/$view.lib
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${name}.lef
 }

@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift mode
-# Every scan flop takes its scan input and every clock gate is held open while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its paths into the scan flops, the clock gates' test enables and the
+# tiles are timed here, with half of the period like the other ports.
 # Test mode is on, so the resets come straight from their pins through the synchronizers' bypass
 set_case_analysis 1 [get_ports scan_mode]
 # and both resets are held inactive for the whole shift
