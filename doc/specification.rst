@@ -526,8 +526,9 @@ access, or have it in the synchronizer, and four ``reg_clk`` cycles cover that a
 is at least as fast as ``reg_clk``. That holds in both modes (900 against 250 MHz in ``func``,
 100 MHz on both in ``shift``). A register write aborted by ``reg_rst_n`` can land once or not at
 all, and a request held through the reset is then served again (Interface, section "Where requests
-meet"). A request held through a very short ``rst_n`` pulse can also be carried out twice. Every
-register write has the same effect when repeated, so the outcome is the same.
+meet"). A request held through a very short ``rst_n`` pulse can also be carried out twice. A
+repeated write has the same effect as one, except that a repeated clear of ERROR or of a counter
+also clears what was set or counted between the two.
 
 The port behaviour in each case, and how long each reset must be held, are given in the Interface
 document, section "Resets".
