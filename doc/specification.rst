@@ -871,7 +871,9 @@ through the chain of ``u_tile`` i. Chain 8 holds the ``reg_clk`` flops. ``scan_i
 unread, and the chains are swapped and stitched by location after synthesis.
 
 Outside shift, ``scan_en`` is held low, so the functional constraints hold it at 0 by case analysis
-and its paths are timed in ``shift`` only, where the port has half of the 10 ns period. The flow's
+and its paths are timed in ``shift`` only, where the port has half of the 10 ns period on each
+clock, into the ``clk`` flops, clock gates and tiles from ``clk`` and into the chain 8 flops from
+``reg_clk``. The flow's
 own constraints leave it free, with its setup counted from the clock edge, so that the shift paths
 behind it still get hold repair.
 
