@@ -58,24 +58,20 @@ set_output_delay {*}$register -max 5000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # scan_en against both clocks
-# The tester sets scan_en half a period ahead of the shift edges of both clocks, so it is timed
-# into each clock's flops from that clock.
+# The tester drives scan_en and both clocks from one 100 MHz timing set, with scan_en half a period
+# ahead of their shift edges, so scan_en is timed as synchronous to each clock.
 set_input_delay {*}$register -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
-set scan_enable_loads [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
-# Its launch on one clock is not timed into the other clock's flops, where the crossing bounds
-# below would cut it to one core period.
-set_false_path -from [get_clocks clk] -through $scan_enable_loads -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through $scan_enable_loads -to [get_clocks clk]
 
 # Crossings between clk and reg_clk
 # clk to reg_clk: done and rst_n pass two-flop synchronizers and the read data waits for done,
-# so one core period from launch to capture bounds them
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks reg_clk]
+# so one core period from launch to capture bounds them. The bound starts at the registers, so that
+# scan_en keeps its own timing into the other clock's flops.
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock clk] -to [get_clocks reg_clk]
 # The clocks are unrelated, so a hold check between them means nothing
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # reg_clk to clk: the request passes a synchronizer, and the address and data it qualifies are
 # held meanwhile
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [all_registers -clock reg_clk] -to [get_clocks clk]
 # No hold check this way either
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
