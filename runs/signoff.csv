@@ -16,8 +16,8 @@ spadefish_smx,bench_tile_cycles,256
 spadefish_smx,cell_area_um2,6559.43
 spadefish_smx,core_area_um2,92843.7
 spadefish_smx,die_area_um2,95659.4
-spadefish_smx,excepted_endpoints,200
-spadefish_smx,exceptions,18
+spadefish_smx,excepted_endpoints,8742
+spadefish_smx,exceptions,17
 spadefish_smx,hold_slack_ns,0.002387
 spadefish_smx,max_delays_ns,1.111
 spadefish_smx,period_ns,1.111
@@ -25,5 +25,5 @@ spadefish_smx,power_mw,179.446
 spadefish_smx,setup_slack_ns,0.0032
 spadefish_smx,synth_cells,27053
 spadefish_smx,tile_cycles_x_lanes,2048
-spadefish_smx,timed_endpoints,42751
+spadefish_smx,timed_endpoints,51293
 spadefish_smx,wire_length_um,646397
