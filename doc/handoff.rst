@@ -12,6 +12,15 @@ lists the runs and their commits.
 Status
 ======
 
+Release 1.1.1 is commit 25e13ce (``runs/release-1.1.1.rst``) and is the one to integrate. It is
+release 1.1's layout, GDS, LEF and netlist, signed off again (run signoff-3) with ``scan_en``
+timed in ``shift`` against both clocks at half of the 10 ns period: SIGNOFF PASS in ``func`` and
+``shift`` at SS, TT and FF, with ``--release``, shift setup +874.2 ps at SS and hold +2.4 ps at FF.
+Its hand-off adds the shift-mode Liberty views ``spadefish_smx_shift_slow.lib`` and
+``spadefish_smx_shift_fast.lib`` in ``handoff/v1_1``, which carry the setup and hold checks of
+``scan_en``, and its ``spadefish_smx_shift.sdc`` leaves ``scan_en`` free. Chip timing in
+``shift`` uses those views.
+
 Release 1.1 is commit a863894 (``runs/release-1.1.rst``): release 1.0.1 with the register
 DUPLICATE at 0x1C and ID 0x534D5802, built as a functional ECO on 1.0.1's recovered top (run
 eco11-6, ``runs/eco-1.1.rst``), SIGNOFF PASS in ``func`` and ``shift`` at SS, TT and FF, with
@@ -60,6 +69,10 @@ flow variant ``recovered``) into ``build/handoff``:
      - timing models of the ports at SS and FF, each written in a session of its own from the
        functional constraints without their port drivers, so that no driver's delay is counted into
        the arcs and the fast model has the fast clock-to-output
+   * - ``spadefish_smx_shift_slow.lib``, ``spadefish_smx_shift_fast.lib``
+     - from release 1.1.1 on (``make handoff-v1_1``), the same models in ``shift``, written from the
+       shift constraints, with the setup and hold checks of ``scan_en`` against ``clk`` and
+       ``reg_clk``
    * - ``spadefish_smx.v``
      - Verilog netlist of the top, with the tiles as instances
    * - ``spadefish_smx.spef``
@@ -112,7 +125,8 @@ models, which have a typical view only), 35 ps of setup and 8 ps of hold uncerta
      - ``clk`` 1111 ps (900 MHz), ``reg_clk`` 4000 ps (250 MHz), asynchronous to each other;
        ``scan_mode`` and ``scan_en`` at 0
    * - ``shift``
-     - both clocks at 10 ns (100 MHz); ``scan_mode`` at 1; ``scan_en`` free
+     - both clocks at 10 ns (100 MHz); ``scan_mode`` at 1; ``scan_en`` free, with half of the
+       period against each clock
 
 The macro has no generated and no divided clocks. Its clock gates are ICG cells inside the macro.
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Writes the short report excerpts of release 1.1's ECO in runs/reports/ from a build folder.
-# Usage: eco/report_excerpts.sh RUN BUILD_DIR
+# Usage: eco/report_excerpts.sh RUN BUILD_DIR, after make release-v1_1
 # Fails when a report or section that it copies is missing or empty.
 set -euo pipefail
 
@@ -79,3 +79,12 @@ grep -q '^SIGNOFF ' "$out/v1_1_signoff.txt" || { echo "report_excerpts: no verdi
     grep 'TT leakage' "$build/signoff/leakage_${level}_v1_1.log"
   done
 } > "$out/v1_1_own_checks.txt"
+
+# The release run's verdict lines (make release-v1_1)
+file=$build/signoff/release_spadefish_smx.v1_1.log
+need "$file"
+{
+  header "the sign-off log build/signoff/release_spadefish_smx.v1_1.log" "the verdict lines"
+  grep -E '^(PASS|FAIL|OPEN|N/A) |^        |^figures: |^SIGNOFF ' "$file"
+} > "$out/v1_1_release.txt"
+grep -q '^SIGNOFF ' "$out/v1_1_release.txt" || { echo "report_excerpts: no verdict in $file" >&2; exit 1; }

@@ -25,7 +25,8 @@ recovered, in one run from an empty build folder. Its steps are these:
    (``make gds-summary``).
 5. The recovered top's ``signoff`` run (``signoff/spadefish_smx.recovered.toml``) also compares
    the committed LEF and Liberty in ``handoff/`` with the ones just built (``[[rebuilt]]``). Then
-   the project's own checks run on both the closed and the recovered levels: flat timing in both
+   the project's own checks run on both the closed and the recovered levels: the top's floorplan
+   and scan check (``floorplan-check-top``, ``floorplan-check-recovered``), flat timing in both
    modes at SS and FF (``flat-timing``, ``flat-timing-recovered``), the scan shift through every
    chain (``scan-shift``, ``scan-shift-recovered``), the Vt mix (``vt-mix``, ``vt-mix-recovered``,
    where the closed tile judged against the mix must fail) and TT leakage (``leakage``,
@@ -38,15 +39,21 @@ recovered, in one run from an empty build folder. Its steps are these:
    (``eco-timing``) and the finish in the flow variant ``v1_1`` (``eco-finish``). Its hand-off
    views go to ``build/handoff_v1_1`` (``handoff-v1_1``), its ``signoff`` run
    (``signoff/spadefish_smx.v1_1.toml``, ``[frozen]`` against 1.0.1's recovered top) compares
-   the LEF and Liberty committed in ``handoff/v1_1``, and flat timing, the scan shift, the Vt mix
-   and TT leakage run on it (``flat-timing-v1_1``, ``scan-shift-v1_1``, ``vt-mix-v1_1``,
-   ``leakage-v1_1``).
+   the LEF and Liberty committed in ``handoff/v1_1``, and the floorplan and scan check, flat
+   timing, the scan shift, the Vt mix and TT leakage run on it (``floorplan-check-v1_1``,
+   ``flat-timing-v1_1``, ``scan-shift-v1_1``, ``vt-mix-v1_1``, ``leakage-v1_1``). The four-state
+   reset check and the counter-wrap run, each with its planted fault, run on the patched copy
+   (``reset-x-v1_1``, ``reset-x-fault-v1_1``, ``counter-wrap-v1_1``, ``counter-wrap-fault-v1_1``).
 
 Each ``signoff`` run records its figures (``--record``). The recovered configurations keep the
 levels' names, so the locked limits apply, and add ``[frozen]`` against the closed layout. Every
 step runs, and the target fails at the end if any step failed.
 
-Tile utilization and the channels between tiles are held by the floorplan check of ``make check``.
+The floorplan and scan check (``scripts/check_floorplan.tcl``) holds the tile's utilization, pins
+and chain on the tile's global placement in ``make check``. At the top it holds the outline, the
+pin sides and layers, the macros, the SRAM pairs, the channels between tiles, the keep-outs and the
+nine chains, on each routed top of ``make signoff`` and, in ``make check``, on the top's global
+placement on the tile's early views.
 The skew at the port registers is judged by the ``clocks`` check of ``signoff`` itself.
 ``flow/common/clock_report.tcl`` writes the tree's latency, spread, port skew, clock slew and
 buffer counts of each stage for the records in ``runs/``, and judges nothing.
@@ -79,6 +86,11 @@ Run times
    * - closure-11
      - 2 hours 50 minutes
      - ``make signoff``, with another run beside it for half of that time
+   * - closure-13
+     - 3 hours 36 minutes
+     - ``make signoff`` of fc7590a from an empty build folder, both releases: 1.0.1 in 2 hours 40
+       minutes, then 1.1 in 56 minutes (its ECO's stages 30 minutes, detailed routing 17 minutes),
+       with trial runs and a CI run beside it for about an hour
 
 How the top is closed
 =====================

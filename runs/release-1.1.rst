@@ -88,10 +88,11 @@ does not change.
 What this release does not show
 ===============================
 
-- No single ``make signoff`` from a clean checkout into an empty build folder has built 1.0.1 and
-  then 1.1 (``release_1_1_clean_run`` in ``tb/pending``). The ECO's stages ran on a copy of
-  closure-11's build, whose 1.0.1 stages a clean run rebuilds byte for byte, and every step of
-  the run is a ``make`` target that ``make signoff`` calls.
+- The single ``make signoff`` of both releases from a clean checkout into an empty build folder
+  came later, as run closure-13 of fc7590a (whose commits after a863894 are records only). Every
+  step passed, 1.1's sign-off wrote the same figures into ``runs/signoff.csv``, ``rebuilt``
+  found the same hand-off views and the layout picture was byte for byte eco11-6's ("Release
+  1.1.1", section "The runs").
 - The first two passes of the ECO's detailed routing still work over the whole die (7 to 8
   minutes each), and the router moved 45 neighbouring nets, which sign-off judged with the rest.
 - The two bench weaknesses of 1.1 (``duplicate_hold_once``, ``duplicate_reg_reset_idle``) and the

@@ -3,12 +3,13 @@ Releases
 ========
 
 A release of Spadefish-SMX is one commit, and every figure of a release comes from a run of that
-commit or of the design it holds. Release 1.0 is commit 17482fa and release 1.0.1 is commit
-295a5bb, and release 1.1 is commit a863894. The tags ``v1.0``, ``v1.0.1`` and ``v1.1`` point at
-those commits, but they are only a convenience and may be missing from a checkout, so the records
-always name the commit.
+commit or of the design it holds. Release 1.0 is commit 17482fa, release 1.0.1 is commit 295a5bb,
+release 1.1 is commit a863894 and release 1.1.1 is commit 25e13ce. The tags ``v1.0``, ``v1.0.1``,
+``v1.1`` and ``v1.1.1`` point at those commits, but they are only a convenience and may be missing
+from a checkout, so the records always name the commit.
 
-Each release has a record of its own, "Release 1.0", "Release 1.0.1" and "Release 1.1", with its runs, its
+Each release has a record of its own, "Release 1.0", "Release 1.0.1", "Release 1.1" and "Release
+1.1.1", with its runs, its
 ``--release`` runs and what its commit holds. The history of the releases and the state of the
 design at release 1.0.1 are kept here.
 

@@ -476,6 +476,26 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0
      - 0 router violations; 420 nets rerouted, 45 neighbours; 306 + 34 nets routed in 16 min 38 s
      - 228 cells added, 35 removed; RVT 75.9%; cell area 6,559 um2
+   * - closure-13 (clean run of fc7590a, releases 1.0.1 and 1.1)
+     - both
+     - every step of ``make signoff`` passed: 1.0.1 SIGNOFF PASS at both levels, closed and
+       recovered, and 1.1 SIGNOFF PASS, with the figures of closure-11 and eco11-6
+     - top +34.4, recovered +10.0, 1.1 +3.2 (sign-off, SS)
+     - 0
+     - +3.3, recovered +3.3, 1.1 +2.4 (sign-off, FF)
+     - 0
+     - 0 router violations; 1.1's 340 nets routed in 17 min 5 s
+     - 3 h 36 min from an empty build folder
+   * - signoff-3 (release 1.1.1)
+     - spadefish_smx
+     - SIGNOFF PASS, ``--release``, with ``scan_en`` timed in shift; floorplan and scan check,
+       four-state reset, counter wrap and flat timing pass
+     - +3.2 (sign-off, SS); shift +874.2
+     - 0
+     - +2.4 (sign-off, FF), both modes
+     - 0
+     - layout of 1.1, unchanged
+     - shift port skew 51.4 ps; ``rebuilt`` 5 of 5
 
 Records
 =======
@@ -490,6 +510,8 @@ Records
 - ``leakage-recovery.rst``: the Vt swap on the routed databases of both levels (vt-tile-1,
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
+- ``release-1.1.1.rst``: release 1.1.1 (25e13ce), run closure-13, the clean ``make signoff`` of
+  both releases, and run signoff-3, the changed steps of 1.1.1 on its build.
 - ``release-1.1.rst``: release 1.1 (a863894), built by run eco11-6, its sign-off, own checks and
   ``--release`` run.
 - ``eco-1.1.rst``: the ECO of release 1.1: the probes of the routing of touched nets (resize1,

@@ -18,9 +18,10 @@ functional ECO on release 1.0.1's recovered, routed top, so the RTL, benches, mo
 The stages run in this order, each from the database that the one before saved:
 
     make eco-sources eco-synth eco-diff eco-route eco-timing eco-finish
-    make handoff-v1_1 signoff-v1_1 flat-timing-v1_1 scan-shift-v1_1 vt-mix-v1_1 leakage-v1_1
+    make handoff-v1_1 signoff-v1_1 floorplan-check-v1_1 flat-timing-v1_1 scan-shift-v1_1 vt-mix-v1_1 leakage-v1_1
+    make reset-x-v1_1 reset-x-fault-v1_1 counter-wrap-v1_1 counter-wrap-fault-v1_1
 
 `make signoff-eco` runs them all, and `make signoff` runs it after 1.0.1. `make release-v1_1`
-runs `signoff --release` on 1.1, and `make handoff-v1_1-commit` copies its LEF and Liberty into
+runs `signoff --release` on 1.1, and `make handoff-v1_1-commit` copies its LEF and its functional and shift Liberty into
 `handoff/v1_1`. The sign-off
 configuration is `signoff/spadefish_smx.v1_1.toml`, and the record of the ECO's runs is in `runs/`.

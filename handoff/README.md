@@ -17,4 +17,6 @@ committed; `runs/release-1.0.rst` records the GDS by top cell, bounding box and 
 `v1_1`), written by `make handoff-v1_1` into `build/handoff_v1_1/` and copied here by
 `make handoff-v1_1-commit`; release 1.1's sign-off (`signoff/spadefish_smx.v1_1.toml`) compares
 them with the ones just built. The LEF is the same as 1.0.1's, and the Liberty views differ from
-1.0.1's in the cell area and in their arc values.
+1.0.1's in the cell area and in their arc values. From release 1.1.1 on, `v1_1/` also holds the
+shift-mode views `spadefish_smx_shift_slow.lib` and `spadefish_smx_shift_fast.lib`, written in the
+same way from `flow/spadefish_smx/shift.sdc`, which carry the setup and hold checks of `scan_en`.
