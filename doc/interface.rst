@@ -503,13 +503,13 @@ its request flop keeps its power-up value, and the core can carry out one access
 address and data when it leaves reset. After that, ``reg_clk`` may be stopped between register
 accesses, since the streaming ports do not use it.
 
-With ``scan_mode`` at 1 the reset pins drive the internal resets directly, and ``rst_n`` must be
-held low for at least two ``clk`` edges. The logic behind the registered copies of the core reset
-sees a pulse one edge late. After a pulse over a single edge, ``score_ready``, ``p_valid`` and
-``stat_valid`` can be high in the next cycle with their state from before the reset. ``p_valid`` and
-``stat_valid`` then offer data from before the reset, and a beat taken on that ``score_ready`` is
-dropped. Longer pulses behave as in functional use, except that ``score_ready`` rises at the second
-``clk`` edge after ``rst_n`` rises.
+With ``scan_mode`` at 1 the reset pins drive the internal resets directly, and each reset pin must
+be held low for at least two edges of each clock. The logic behind the registered copies of the core
+reset sees a pulse one edge late. After a ``rst_n`` pulse over a single ``clk`` edge,
+``score_ready``, ``p_valid`` and ``stat_valid`` can be high in the next cycle with their state from
+before the reset. ``p_valid`` and ``stat_valid`` then offer data from before the reset, and a beat
+taken on that ``score_ready`` is dropped. Pulses that meet the limit behave as in functional use,
+except that ``score_ready`` rises at the second ``clk`` edge after ``rst_n`` rises.
 
 Scan
 ====
