@@ -91,6 +91,11 @@ Run times
      - ``make signoff`` of fc7590a from an empty build folder, both releases: 1.0.1 in 2 hours 40
        minutes, then 1.1 in 56 minutes (its ECO's stages 30 minutes, detailed routing 17 minutes),
        with trial runs and a CI run beside it for about an hour
+   * - closure-14
+     - 3 hours 19 minutes
+     - ``make signoff`` of 25e13ce (release 1.1.1) from an empty build folder on a new machine of
+       the same kind: 1.0.1 in 2 hours 30 minutes, then 1.1.1 in 49 minutes (its ECO's stages 20
+       minutes), with a CI run beside it for 25 minutes
 
 How the top is closed
 =====================

@@ -88,18 +88,64 @@ whose inputs changed (UTC, 24 December 2026):
      - SIGNOFF PASS, 31 checks; setup +3.2 ps at SS, hold +2.4 ps at FF in both modes; ``rebuilt``
        5 of 5; port skew 39.5 ps in ``func`` and 51.4 ps in ``shift`` (at most 500 ps)
    * - ``release-v1_1`` (``--release``), 22:06 to 22:23
-     - SIGNOFF PASS, 32 checks; ``record`` 18 of 18 and ``rebuilt`` 5 of 5 (``runs/reports/v1_1_release.txt``)
+     - SIGNOFF PASS, 32 checks; ``record`` 18 of 18 and ``rebuilt`` 5 of 5
 
 In ``shift`` the functional paths are now timed too, since ``scan_en`` is no longer held at 1, so
 the shift hold figure is that of the functional paths (+2.4 ps at FF, against +12.1 ps before). The
 shift views carry setup and hold arcs of ``scan_en`` against ``clk`` and ``reg_clk``.
 
+The clean run of 1.1.1
+=====================
+
+Run closure-14 was one ``make signoff`` of 25e13ce itself, from a fresh clone into an empty build
+folder on a new 15-core machine with 47 GB (the build folders of closure-13 were gone with the old
+machine), at the pinned thread counts. It started at 01:36:40 and ended at 04:56:19 UTC on 25
+December 2026, 3 h 19 min 39 s, with ``make signoff: every step passed``. A CI run shared the
+machine with it for its first 25 minutes. ``make release-v1_1`` then ran on its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - closure-14 (UTC)
+   * - tile to GDS, its sign-off, recovery and recovered sign-off
+     - 01:36 to 02:23
+   * - top to GDS (closed), then its recovery
+     - 02:07 to 03:21, 03:32
+   * - 1.0.1's four sign-off runs and own checks, under the shift constraints of 1.1.1
+     - to 04:07
+   * - 1.1's ECO stages (detailed routing: passes of 1183, 120, 111, 7 and 0 violations, 15 min
+       8 s by the router's count after 1 min 36 s of pin access)
+     - 04:07 to 04:27
+   * - 1.1.1's functional and shift hand-off views, sign-off and own checks
+     - 04:27 to 04:56
+   * - ``release-v1_1`` (``--release``)
+     - 04:58 to 05:15
+
+What it gave:
+
+- 1.1.1's sign-off was SIGNOFF PASS (31 checks) and left ``runs/signoff.csv`` byte for byte as
+  signoff-3 recorded it; ``--release`` was SIGNOFF PASS with 32 checks, ``record`` 18 of 18 and
+  ``rebuilt`` 5 of 5. The functional and shift LEF and Liberty came out byte for byte the ones in
+  ``handoff/v1_1``, and the layout picture byte for byte ``doc/images/spadefish_smx_v1_1.png``.
+- The ECO's record matched closure-13's and eco11-6's: 340 nets routed, 225 held nets restored,
+  420 nets differing from 1.0.1 with 45 neighbours moved, 0 routing violations left.
+- Flat timing, the floorplan and scan check (20 of 20 on each top), the scan shift (9 of 9
+  chains), the Vt mix, TT leakage, the four-state reset check (616 checks) and the counter wrap
+  (18 checks) passed on 1.1.1, with the figures of signoff-3; each planted fault failed.
+- The 1.0.1 levels, now signed off in full under 1.1.1's shift constraints: tile SIGNOFF PASS,
+  closed (27 checks) and recovered (28); top SIGNOFF PASS, closed (29 checks, setup +34.4 ps at SS,
+  hold +3.3 ps at FF) and recovered (31 checks, setup +10.0 ps, hold +3.3 ps, ``rebuilt`` 3 of 3),
+  with 51,208 timed endpoints, 17 exceptions and 8,725 excepted endpoints. The slacks, areas and
+  powers are closure-11's; 1.0.1's hand-off LEF and Liberty and its pictures came out byte for
+  byte the committed ones.
+
+The excerpts ``runs/reports/v1_1_*.txt`` are closure-14's (``eco/report_excerpts.sh closure-14``);
+against signoff-3's and closure-13's they differ only in times and in the order in which the
+checks finished.
+
 What this release does not show
 ===============================
 
-- Release 1.1.1's ``make signoff`` has not run as one from an empty build folder
-  (``release_1_1_1_clean_run`` in ``tb/pending``). The steps that closure-13 ran at fc7590a and
-  whose inputs did not change were not run again, and the 1.0.1 tops got only the timing group of
-  sign-off under the new shift constraints.
 - The ECO's router still works over the whole die in its first two passes (``eco_route_touched``),
   and the bench gaps of 1.1 and the earlier items of ``tb/pending`` stand.

@@ -496,6 +496,17 @@ Trials ran in scratch build folders on the databases of run signoff-1, or of the
      - 0
      - layout of 1.1, unchanged
      - shift port skew 51.4 ps; ``rebuilt`` 5 of 5
+   * - closure-14 (clean run of 25e13ce, release 1.1.1)
+     - both
+     - every step of ``make signoff`` passed, then ``--release`` on 1.1.1: SIGNOFF PASS at both
+       levels of 1.0.1, closed and recovered, under 1.1.1's shift constraints, and 1.1.1 SIGNOFF
+       PASS with ``runs/signoff.csv`` unchanged
+     - top +34.4, recovered +10.0, 1.1.1 +3.2 (sign-off, SS)
+     - 0
+     - +3.3, recovered +3.3, 1.1.1 +2.4 (sign-off, FF)
+     - 0
+     - 0 router violations; 1.1's 340 nets, passes as closure-13
+     - 3 h 19 min from an empty build folder; views and pictures byte for byte the committed ones
 
 Records
 =======
@@ -511,7 +522,8 @@ Records
   vt-top-1, vt-tile-2, vt-top-2, vt-tile-3, vt-top-3 to vt-top-5), and the recovered levels
   through sign-off.
 - ``release-1.1.1.rst``: release 1.1.1 (25e13ce), run closure-13, the clean ``make signoff`` of
-  both releases, and run signoff-3, the changed steps of 1.1.1 on its build.
+  both releases, run signoff-3, the changed steps of 1.1.1 on its build, and run closure-14, the
+  clean ``make signoff`` of 25e13ce itself.
 - ``release-1.1.rst``: release 1.1 (a863894), built by run eco11-6, its sign-off, own checks and
   ``--release`` run.
 - ``eco-1.1.rst``: the ECO of release 1.1: the probes of the routing of touched nets (resize1,
