@@ -95,7 +95,7 @@ the shift hold figure is that of the functional paths (+2.4 ps at FF, against +1
 shift views carry setup and hold arcs of ``scan_en`` against ``clk`` and ``reg_clk``.
 
 The clean run of 1.1.1
-=====================
+======================
 
 Run closure-14 was one ``make signoff`` of 25e13ce itself, from a fresh clone into an empty build
 folder on a new 15-core machine with 47 GB (the build folders of closure-13 were gone with the old
