@@ -508,8 +508,8 @@ be held low for at least two edges of each clock. The logic behind the registere
 reset sees a pulse one edge late. After a ``rst_n`` pulse over a single ``clk`` edge,
 ``score_ready``, ``p_valid`` and ``stat_valid`` can be high in the next cycle with their state from
 before the reset. ``p_valid`` and ``stat_valid`` then offer data from before the reset, and a beat
-taken on that ``score_ready`` is dropped. Pulses that meet the limit behave as in functional use,
-except that ``score_ready`` rises at the second ``clk`` edge after ``rst_n`` rises.
+taken on that ``score_ready`` is dropped. ``rst_n`` pulses that meet the limit behave as in
+functional use, except that ``score_ready`` rises at the second ``clk`` edge after ``rst_n`` rises.
 
 Scan
 ====
