@@ -17,7 +17,7 @@ include eco/eco.mk
 .PHONY: check model-test reset-x reset-x-fault counter-wrap counter-wrap-fault function-tile function-top early-tile early-views early-top floorplan-check floorplan-check-fault
 
 # CI: every landing
-check: model-test reset-x reset-x-fault reset-x-fault-unplanted counter-wrap counter-wrap-fault counter-wrap-fault-unbuilt reset-x-v1_1 reset-x-fault-v1_1 counter-wrap-v1_1 counter-wrap-fault-v1_1 gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top function-eco cone-diff-fault tile-gpl early-tile early-top floorplan-check-fault floorplan-check floorplan-check-early-top floorplan-check-top-fault
+check: model-test reset-x reset-x-fault reset-x-fault-unplanted counter-wrap counter-wrap-fault counter-wrap-fault-unbuilt reset-x-v1_1 reset-x-fault-v1_1 counter-wrap-v1_1 counter-wrap-fault-v1_1 readout-gap-fault readout-gap-fault-unplanted readout-gap-fault-v1_1 gds-summary-fault hold-buffers-fault compare-runs-fault function-tile function-top function-eco cone-diff-fault tile-gpl early-tile early-top floorplan-check-fault floorplan-check floorplan-check-early-top floorplan-check-top-fault
 
 model-test:
 	python3 model/test_model.py
@@ -68,6 +68,34 @@ counter-wrap-fault-unbuilt:
 	cat $(COUNTER_WRAP_UNBUILT)/fault.log
 	grep '^counter_wrap fault: FAIL the run exited 2: counter_wrap: Verilator failed to build' $(COUNTER_WRAP_UNBUILT)/fault.log \
 	  | sed 's/^counter_wrap fault: FAIL /with a bench that does not build the fault case failed: /'
+
+# The top bench's readout-gap check (no gap between the words of a statistics readout) on a copy
+# of the RTL whose readout counts its occupancy two too high: the workload run must build, run and
+# fail on a readout gap. A fault that cannot be planted, or a bench that does not build, fails the
+# fault case.
+.PHONY: readout-gap-fault readout-gap-fault-unplanted readout-gap-fault-v1_1
+readout-gap-fault:
+	tests/readout_gap/fault.sh
+
+# The fault case on a copy of the RTL whose occupancy line is written another way must fail for
+# that reason. The copy's design file is pointed at its own RTL.
+READOUT_GAP_UNPLANTED = build/readout_gap_unplanted
+
+readout-gap-fault-unplanted:
+	rm -rf $(READOUT_GAP_UNPLANTED)
+	mkdir -p $(READOUT_GAP_UNPLANTED)
+	cp -r rtl tb designs $(READOUT_GAP_UNPLANTED)/
+	sed -i 's/assign occupancy = {1.b0, stat_valid} + skid_count/assign occupancy = skid_count + {1'"'"'b0, stat_valid}/' \
+	  $(READOUT_GAP_UNPLANTED)/rtl/smx_row_stats.sv
+	sed -i 's|"rtl/|"$(READOUT_GAP_UNPLANTED)/rtl/|' $(READOUT_GAP_UNPLANTED)/designs/spadefish_smx.json
+	! tests/readout_gap/fault.sh --sources $(READOUT_GAP_UNPLANTED) > $(READOUT_GAP_UNPLANTED)/fault.log
+	cat $(READOUT_GAP_UNPLANTED)/fault.log
+	grep '^readout_gap fault: FAIL fault: the occupancy line of smx_row_stats was not found' $(READOUT_GAP_UNPLANTED)/fault.log \
+	  | sed 's/^readout_gap fault: FAIL /with no fault to plant the fault case failed: /'
+
+# The same on release 1.1's patched copy, with its own bench
+readout-gap-fault-v1_1: eco-sources
+	tests/readout_gap/fault.sh --sources $(ECO_SOURCES)
 
 function-tile:
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/smx_tile.function

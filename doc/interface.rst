@@ -261,7 +261,10 @@ Statistics port
 ===============
 
 After the last key tile of a query block, the block sends one word per row on the statistics port,
-rows 0 to 127 in order. Query blocks are read out in the order they ended.
+rows 0 to 127 in order. Query blocks are read out in the order they ended. A readout has no gap:
+once a word other than row 127's is taken, ``stat_valid`` is high in the next cycle with the next
+row's word, whatever ``stat_ready`` does, so with ``stat_ready`` held high the 128 words leave in
+128 consecutive cycles. A core reset abandons a readout in progress.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@
  
    // Handshake policies of the receivers
    localparam int READY_ALWAYS = 0;
-@@ -640,6 +644,30 @@
+@@ -656,6 +660,30 @@
      reg_expect(ADDRESS_ERROR, expected, what);
    endtask
  
@@ -51,7 +51,7 @@
    // Key tile period at the P port
    task automatic check_tile_cycles(input int tiles, input bit print_figure);
      longint interval;
-@@ -720,8 +748,10 @@
+@@ -736,8 +764,10 @@
        wait_done(3000, $sformatf("special key tile %0d", k));
        wait_cycles(30);
        reg_expect(ADDRESS_ERROR, {29'b0, tile_flags[k]}, $sformatf("ERROR after special key tile %0d", k));
@@ -62,7 +62,7 @@
        if (tile_is_last(k)) stat_rows_done += 128;
      end
      expect_quiet(100);
-@@ -818,9 +848,13 @@
+@@ -834,9 +864,13 @@
      int rows;
      int reset_tiles;
      int reset_rows;
@@ -77,7 +77,7 @@
      reset_both();
      expect_tiles(0, tiles);
      expect_stats(0, rows);
-@@ -834,14 +868,17 @@
+@@ -850,14 +884,17 @@
      if (p_valid !== 1'b1) fail("setup: p_valid is not high before the core reset");
      if (stat_valid !== 1'b1) fail("setup: stat_valid is not high before the core reset");
  
@@ -96,7 +96,7 @@
  
      // Core reset alone; the source keeps its aborted beat valid
      @(posedge clk);
-@@ -866,23 +903,8 @@
+@@ -882,23 +919,8 @@
      rst_n = 1'b1;
  
      // Register access in the first reg_clk cycle after the reset ends
@@ -122,7 +122,7 @@
  
      // A full key tile sent with first = 0 must be taken as a first key tile
      wait_cycles(3);
-@@ -892,6 +914,7 @@
+@@ -908,6 +930,7 @@
      reg_expect(ADDRESS_KEY_TILES, reset_tiles, "KEY_TILES after the core reset");
      reg_expect(ADDRESS_STAT_ROWS, reset_rows, "STAT_ROWS after the core reset");
      reg_expect(ADDRESS_ERROR, 0, "ERROR after the core reset");
@@ -130,7 +130,7 @@
      reg_expect(ADDRESS_CONTROL, 0, "CONTROL after the core reset");
    endtask
  
-@@ -901,6 +924,8 @@
+@@ -917,6 +940,8 @@
      int idle_latency;
      int busy_latency;
      int delay_total;
@@ -139,7 +139,7 @@
      load_case("workload", 0, 0, tiles, rows);
      reset_both();
      expect_tiles(0, tiles);
-@@ -958,6 +983,27 @@
+@@ -974,6 +999,27 @@
      reg_expect(ADDRESS_STAT_ROWS, rows, "STAT_ROWS across the register resets");
      expect_errors(0, tiles, "ERROR across the register resets");
  
@@ -167,7 +167,7 @@
      // Short register resets that end while an aborted read's completion is still on its way back,
      // so its synchronized copy is high in the first sample after the release. The port then counts
      // its four low samples from the sample after, one reg_clk cycle later than at an idle port. The
-@@ -980,6 +1026,7 @@
+@@ -996,6 +1042,7 @@
        fail($sformatf("a returning completion delayed the next access by %0d reg_clk cycles over %0d phases, expected %0d",
                       delay_total, SETTLE_PHASES, SETTLE_PHASES));
      end
@@ -175,7 +175,7 @@
    endtask
  
    // One register reset shorter than a reg_clk cycle, two cycles after a read of ID was sent (busy) or
-@@ -1063,6 +1110,7 @@
+@@ -1079,6 +1126,7 @@
      longint words_before;
      longint words_after;
      bit write_done;
@@ -183,7 +183,7 @@
      load_case("specials", 0, 0, tiles, rows);
      reset_both();
  
-@@ -1074,7 +1122,8 @@
+@@ -1090,7 +1138,8 @@
      reg_expect(ADDRESS_KEY_TILES, 0, "KEY_TILES reset value");
      reg_expect(ADDRESS_STALL_CYCLES, 0, "STALL_CYCLES reset value");
      reg_expect(ADDRESS_STAT_ROWS, 0, "STAT_ROWS reset value");
@@ -193,7 +193,7 @@
        reg_expect(8'(address), 0, "unmapped address");
      end
      reg_expect(8'h20, 0, "unmapped address");
-@@ -1083,8 +1132,11 @@
+@@ -1099,8 +1148,11 @@
      reg_expect(8'h06, 0, "address between registers");
      reg_expect(8'h0F, 0, "address between registers");
      reg_expect(8'h19, 0, "address between registers");
@@ -207,7 +207,7 @@
      reg_write(ADDRESS_ID, 32'hFFFFFFFF);
      reg_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
      reg_write(ADDRESS_STATUS, 32'hFFFFFFFF);
-@@ -1188,6 +1240,17 @@
+@@ -1204,6 +1256,17 @@
      end
      expect_errors(2, 2, "ERROR after the second block");
      reg_expect(ADDRESS_KEY_TILES, 2, "KEY_TILES after the second block");
@@ -225,7 +225,7 @@
      reg_write(ADDRESS_STALL_CYCLES, 32'h1);
      reg_expect(ADDRESS_STALL_CYCLES, 0, "STALL_CYCLES cleared by a write");
  
-@@ -1210,6 +1273,7 @@
+@@ -1226,6 +1289,7 @@
      reg_expect(ADDRESS_CONTROL, 1, "CONTROL written during rst_n, served after the release");
      reg_expect(ADDRESS_KEY_TILES, 0, "KEY_TILES after rst_n");
      reg_expect(ADDRESS_ERROR, 0, "ERROR after rst_n");
@@ -233,7 +233,7 @@
      reg_write(ADDRESS_CONTROL, 0);
      reg_expect(ADDRESS_CONTROL, 0, "CONTROL cleared");
      expect_quiet(50);
-@@ -1295,15 +1359,16 @@
+@@ -1311,15 +1375,16 @@
      expect_errors(0, tiles, "no flags in missing_first");
    endtask
  
@@ -255,7 +255,7 @@
      for (int waited = 0; waited <= 2000; waited++) begin
        @(posedge reg_clk);
        sample_time = $realtime + 4.0;
-@@ -1321,10 +1386,10 @@
+@@ -1337,10 +1402,10 @@
      #(1.0);
      reg_req = 1'b1;
      reg_we = write;
@@ -268,7 +268,7 @@
      #(1.0);
      reg_req = 1'b0;
      reg_we = 1'b0;
-@@ -1334,10 +1399,14 @@
+@@ -1350,10 +1415,14 @@
        fail($sformatf("setup: duplicate beat taken at edge %0d, planned for edge %0d", single_beat_taken, planned));
      end
      wait_cycles(10);
@@ -285,7 +285,7 @@
    endtask
  
    task automatic test_error_edge();
-@@ -1349,6 +1418,10 @@
+@@ -1365,6 +1434,10 @@
      bit write_outcome [12];
      bit seen_before;
      bit seen_after;
@@ -296,7 +296,7 @@
      logic [31:0] expected;
      load_case("specials", 0, 0, tiles, rows);
      load_case("duplicates", 2, 128, duplicate_tiles, duplicate_rows);
-@@ -1364,17 +1437,39 @@
+@@ -1380,17 +1453,39 @@
      wait_cycles(30);
      reg_write(ADDRESS_ERROR, 32'h7);
      reg_expect(ADDRESS_ERROR, 0, "ERROR before the duplicates");
@@ -339,7 +339,7 @@
        if (!read_outcome[i] && !write_outcome[i]) begin
          fail($sformatf("ERROR.duplicate was neither read before the clearing write nor left set by it (delta %0d)", i - 2));
        end
-@@ -1387,7 +1482,7 @@
+@@ -1403,7 +1498,7 @@
        $display("duplicate %0d edges after the request is sampled: read sees %b, clear leaves %b", i - 2, read_outcome[i],
                 write_outcome[i]);
      end
@@ -348,7 +348,7 @@
      source_limit = -1;
  
      wait_done(4000, "key tiles with duplicates");
-@@ -1395,16 +1490,37 @@
+@@ -1411,16 +1506,37 @@
      expected = '0;
      for (int k = 2; k < 2 + duplicate_tiles; k++) expected[1:0] = expected[1:0] | tile_flags[k][1:0];
      reg_expect(ADDRESS_ERROR, expected, "ERROR after the key tiles with duplicates");
@@ -390,7 +390,7 @@
      source_limit = tile * 256 + 128;
      for (waited = 0; waited < 3000 && score_count < longint'(source_limit); waited++) @(posedge clk);
      if (score_count != longint'(source_limit)) fail($sformatf("setup: %0d score beats taken before the sweep of key tile %0d", score_count, tile));
-@@ -1412,17 +1528,50 @@
+@@ -1428,17 +1544,50 @@
      reg_read(ADDRESS_ERROR, value);
      if (value[2] !== 1'b0) fail($sformatf("ERROR.duplicate set by the first writes of key tile %0d", tile));
      for (int i = 0; i < 128; i++) begin

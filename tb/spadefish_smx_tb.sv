@@ -127,6 +127,7 @@ module spadefish_smx_tb;
   int p_hold_marks [$];
   bit stat_hold = 1'b0;
   int stat_hold_at = -1;
+  int stat_gap_checks = 0;
   int p_run = 0;
   int stat_run = 0;
 
@@ -177,6 +178,7 @@ module spadefish_smx_tb;
 
   task automatic finish_bench();
     $display("%0d score beats, %0d P beats and %0d statistics words in %0d cycles", score_count, p_count, stat_count, cycle);
+    $display("%0d statistics words checked for a readout gap", stat_gap_checks);
     if (error_count == 0) begin
       $display("run %s done", test_name);
       $display("BENCH PASS");
@@ -294,6 +296,8 @@ module spadefish_smx_tb;
     bit stat_taken;
     bit sampled_p_valid;
     bit sampled_stat_valid;
+    bit stat_word_due;
+    logic [6:0] stat_due_row;
     bit in_reset;
     logic [1055:0] expected_p;
     logic [71:0] expected_stat;
@@ -329,6 +333,16 @@ module spadefish_smx_tb;
         end
       end
 
+      // A readout has no gap: once a word other than row 127's is taken, the next row's word is
+      // offered in the next cycle, whatever stat_ready did
+      if (stat_word_due && !in_reset) begin
+        stat_gap_checks++;
+        if (stat_valid !== 1'b1) begin
+          fail($sformatf("statistics readout gap: stat_valid is low in the cycle after the word of row %0d was taken",
+                         stat_due_row));
+        end
+      end
+
       score_taken = !in_reset && score_valid && score_ready === 1'b1;
       p_taken = !in_reset && p_valid === 1'b1 && p_ready;
       stat_taken = !in_reset && stat_valid === 1'b1 && stat_ready;
@@ -338,6 +352,8 @@ module spadefish_smx_tb;
       p_stalled_beat = {7'b0, p_shift, 7'b0, p_first, p_row, p_half, p_data};
       stat_stalled = sampled_stat_valid && !stat_ready;
       stat_stalled_word = {stat_row, stat_data};
+      stat_word_due = stat_taken && stat_row !== 7'd127;
+      stat_due_row = stat_row;
       if (sampled_p_valid) p_valid_seen = 1'b1;
       if (!p_ready) p_low_cycles++;
 

@@ -68,6 +68,11 @@ an empty build folder, passed every step in 3 h 19 min and `--release` after it:
 unchanged, the hand-off views and layout pictures byte for byte the committed ones, and both 1.0.1
 levels SIGNOFF PASS, closed and recovered, under 1.1.1's shift constraints.
 
+Since release 1.1.1 the top bench, on 1.0.1's RTL and in release 1.1's patched copy, also checks
+that a statistics readout leaves no gap between its words (Interface, "Statistics port"); the RTL
+and the layout are unchanged. `make check` runs it with the rest of the bench, and a copy of the
+RTL whose readout leaves gaps fails it at both levels.
+
 Open, each in `tb/pending` with its reason, are the ECO's router working over the whole
 die in its first passes (`eco_route_touched`), the benches' test gaps (two of them in 1.1's
 bench), the tiles' clock-pin wire (`tile_clock_wire`, covered by flat timing) and one ECO summary
@@ -103,7 +108,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the model test, the four-state reset simulation and the counter-wrap run on 1.0.1's RTL
 and on release 1.1's patched copy, each again with a planted fault, which must fail, and the fault
 cases themselves on a copy where the fault cannot be planted or the bench does not build, which
-must fail too. The GDS summary script on a file that is no layout and the
+must fail too. The top bench's workload run on a copy of the RTL whose statistics readout leaves
+gaps between its words must fail on the bench's readout-gap check, on 1.0.1's RTL and bench and on
+release 1.1's patched copy, and that fault case must fail on a copy where it cannot be planted. The GDS summary script on a file that is no layout and the
 hold-buffer merge on a bad line must fail. The comparison of two builds must pass small cases
 that differ only in times, GDS dates or netlist source attributes, and fail on another hold
 slack, an output cut short and a moved GDS box. It then runs
